@@ -34,7 +34,7 @@ top_settings = $(foreach name,$(filter $(TOP_NAMES),$(patsubst env(%),%,$(shell 
 	grep -oh 'env([A-Z0-9_]*)' $(filter %.tcl %.sdc,$1) | sort -u))),$(name)='$(TOP_VALUE_$(name))')
 
 .PHONY: top-synth top-abstract top-floorplan top-global-place top-place top-bumps top-check top-ir top-early top-clean \
-	top-cts top-global-route top-route top-final top-gds
+	top-cts top-global-route top-route top-fill top-final top-gds
 top-synth: $(TOP_BUILD)/1_synth.v
 top-abstract: $(TOP_PROVISIONAL_LEF) $(TOP_PROVISIONAL_LIB)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -43,6 +43,7 @@ top-place: $(TOP_BUILD)/3_2_detail_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-fill: $(TOP_BUILD)/5_3_fill.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
 
@@ -144,11 +145,14 @@ $(eval $(call top_stage,cts,3_2_detail_place.odb,4_cts.odb,$(TOP_BLOCK_DIR)/cloc
 # Global route and repair
 $(eval $(call top_stage,global_route,4_cts.odb,5_1_global_route.odb,$(TOP_BLOCK_DIR)/global_route.tcl))
 
-# Detailed route and fill
+# Detailed route
 $(eval $(call top_stage,route,5_1_global_route.odb,5_2_route.odb,flow/lib/detail_route.tcl))
 
+# Filler and decap cells, and the placement, antenna and supply checks
+$(eval $(call top_stage,fill,5_2_route.odb,5_3_fill.odb,flow/lib/fill.tcl))
+
 # Netlist, DEF, extraction and timing
-$(eval $(call top_stage,final,5_2_route.odb,6_final.odb,flow/lib/final.tcl))
+$(eval $(call top_stage,final,5_3_fill.odb,6_final.odb,flow/lib/final.tcl))
 
 # GDS with the partition's own layout
 # The partition's GDS holds the fakeram macros as empty cells, as the partition flow streams them. It is read,

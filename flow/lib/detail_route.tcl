@@ -1,4 +1,6 @@
 # Detailed route stage
+# The routed database is saved before fill, so that a later step can restart
+# from it without routing again.
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source [block_file setup.tcl]
@@ -17,15 +19,6 @@ detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_2_route_drc.rpt] \
   -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 set violations [detailed_route_num_drvs]
 puts "detail_route: $violations violations left"
-
-# Fill the rows
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# Check
-check_antennas -report_file [file join $::env(REPORTS_DIR) 5_2_antenna.rpt]
-check_supplies
 save_stage 5_2_route.odb
 
 # Leave remaining violations to the sign-off routing check

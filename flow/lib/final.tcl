@@ -4,7 +4,7 @@ source flow/lib/checks.tcl
 source [block_file setup.tcl]
 
 set ::clock_tree_built 1
-load_stage 5_2_route.odb both
+load_stage 5_3_fill.odb both
 set_propagated_clock [all_clocks]
 
 # Write the database, DEF and netlist
