@@ -103,6 +103,43 @@ set centre_x [lindex $column_x 1]
 puts [format "clock_tree: spine %.1f to %.1f um, columns at %s um" $spine_bottom $spine_top \
   [join [lmap x $column_x {format %.1f $x}] ", "]]
 
+# Move each clock gate to the centre of its registers
+# A gate left beside its enable logic can sit at one end of its registers, and its tree is then late at the
+# far end. The tree builder does the same move when it is free to clone gates. The gates move before the sinks
+# are sorted, so that each gate hangs on the column of its registers, not of its enable logic.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# Upsize the clock gates
+# An ICGx1 needs over 100 ps to drive the wire to the root buffer of a tree that spans the spine, and that
+# delay comes on top of the tree. ICGx4 has the same input capacitances.
+set resized 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^ICGx1_(ASAP7_75t_[A-Z]+)$} $name -> flavour]} {
+    set larger [$db findMaster ICGx4_$flavour]
+    if {$larger eq "NULL"} {
+      error "clock_tree: ICGx4_$flavour is no cell of the kit"
+    }
+    $inst swapMaster $larger
+    incr resized
+  }
+}
+puts "clock_tree: $resized clock gates upsized to ICGx4"
+
 # Sort the core clock's sinks by column
 # Ungated registers go to their column's register tap, clock gates to its gate tap.
 set core_net [[$block findBTerm core_clk] getNet]
@@ -227,16 +264,97 @@ foreach net $trunk_nets {
 }
 puts "clock_tree: trunk nets get width $widths and spacing $spacings um"
 
+# Sort the ring clock's sinks
+# The ring clock reaches no partition, so its registers are balanced among themselves on a tree of their own.
+set ring_port [$block findBTerm ring_clk]
+set ring_net [$ring_port getNet]
+set ring_registers {}
+set ring_gate_sinks {}
+set ring_xs {}
+foreach iterm [$ring_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    lappend ring_gate_sinks $iterm
+    lappend gates [list $inst ring]
+  } elseif {[$master isSequential]} {
+    lappend ring_registers $iterm
+  } else {
+    error "clock_tree: [$inst getName] ([$master getName]) on ring_clk is neither a register nor a clock gate"
+  }
+  lassign [$iterm getAvgXY] found x y
+  lappend ring_xs [ord::dbu_to_microns $x]
+}
+set ring_x [expr {[tcl::mathop::+ {*}$ring_xs] / [llength $ring_xs]}]
+puts [format "clock_tree: ring clock has %d ungated registers and %d clock gates, centred at x = %.1f um" \
+  [llength $ring_registers] [llength $ring_gate_sinks] $ring_x]
+
+# Build the ring trunk
+# The ring pin is on the south edge, so the trunk climbs the channel between the partitions nearest to it and
+# runs along the spine to the ring registers. Left to the tree builder, the climb got two unbalanced repair
+# buffers, and the ring's gates and registers were split into trees of their own.
+set ring_box [$ring_port getBBox]
+set port_x [ord::dbu_to_microns [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}]]
+set port_y [ord::dbu_to_microns [expr {([$ring_box yMin] + [$ring_box yMax]) / 2}]]
+set below [expr {$port_y < $spine_y}]
+set edges {}
+foreach inst $partitions {
+  if {([$inst getOrient] eq "R0") == $below} {
+    set box [$inst getBBox]
+    lappend edges [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+  }
+}
+set edges [lsort -real -index 0 $edges]
+set channel_x $port_x
+set best_distance 1e12
+for {set index 1} {$index < [llength $edges]} {incr index} {
+  set middle [expr {([lindex $edges [expr {$index - 1}] 1] + [lindex $edges $index 0]) / 2}]
+  if {abs($middle - $port_x) < $best_distance} {
+    set channel_x $middle
+    set best_distance [expr {abs($middle - $port_x)}]
+  }
+}
+set start_y [expr {$port_y + ($below ? 1 : -1)}]
+set points {}
+set climb [expr {int(ceil(abs($spine_y - $start_y) / $repeater_um))}]
+for {set stage 0} {$stage <= $climb} {incr stage} {
+  lappend points [list $channel_x [expr {$start_y + $stage * ($spine_y - $start_y) / $climb}]]
+}
+set run [expr {int(ceil(abs($ring_x - $channel_x) / $repeater_um))}]
+for {set stage 1} {$stage <= $run} {incr stage} {
+  lappend points [list [expr {$channel_x + $stage * ($ring_x - $channel_x) / $run}] $spine_y]
+}
+set ring_trunk_nets {}
+set net $ring_net
+set stage 0
+foreach point $points {
+  set inst [place_buffer clkbuf_ring_trunk_$stage $trunk_master {*}$point]
+  set net [drive $inst $net clknet_ring_trunk_$stage]
+  lappend trunk $inst
+  lappend ring_trunk_nets $net
+  incr stage
+}
+set ring_root $net
+foreach net $ring_trunk_nets {
+  assign_ndr -ndr trunk_2w2s -net [$net getName]
+}
+puts [format "clock_tree: ring trunk of %d %s from x = %.1f um up the channel at x = %.1f um to x = %.1f um" \
+  [llength $points] $::env(TRUNK_BUFFER) $port_x $channel_x $ring_x]
+
 # Build each column's delay line and taps
 # The register tap and the gate tap each hang on a node of the line, chosen below so that the registers arrive
 # with the partitions' flops. The line starts at the point of the column's branch nearest to the column's own
 # registers, so that gates with wide trees can still arrive in time. For the middle column, whose branch folds
 # back, that is the spine centre itself.
 set line_nodes [dict create]
-set line_roots {}
-set line_x {}
+set line_roots [dict create ring $ring_root]
+set line_x [dict create ring $ring_x]
+set line_y [dict create ring [expr {$spine_y - 2}]]
 set taps [dict create]
 foreach column {0 1 2} points $branch_points {
+  if {$column == 1} {
+    set points [lrange $points 0 0]
+  }
   set xs {}
   foreach iterm [concat [dict get $register_sinks $column] [dict get $gate_sinks $column]] {
     lassign [$iterm getAvgXY] found x y
@@ -250,24 +368,26 @@ foreach column {0 1 2} points $branch_points {
     }
   }
   lassign $best net x
-  lappend line_roots $net
-  lappend line_x $x
+  dict set line_roots $column $net
+  dict set line_x $column $x
+  dict set line_y $column [expr {$spine_y + 2}]
   puts [format "clock_tree: column %d registers centred at x = %.1f um, delay line from %s at x = %.1f um" $column \
     $centroid [$net getName] $x]
 }
 
-# extend_line: lengthens a column's delay line to at least count buffers
+# extend_line: lengthens a column's or the ring's delay line to at least count buffers
 proc extend_line {column count} {
-  global line_nodes delay_master line_roots line_x spine_y
+  global line_nodes delay_master line_roots line_x line_y
   if {![dict exists $line_nodes $column]} {
-    dict set line_nodes $column [list [lindex $line_roots $column]]
+    dict set line_nodes $column [list [dict get $line_roots $column]]
   }
   set nodes [dict get $line_nodes $column]
+  set label [expr {$column eq "ring" ? "ring" : "column$column"}]
   while {[llength $nodes] <= $count} {
     set stage [llength $nodes]
-    set inst [place_buffer clkbuf_line_column${column}_$stage $delay_master [expr {[lindex $line_x $column] + 2}] \
-      [expr {$spine_y + 2}]]
-    lappend nodes [drive $inst [lindex $nodes end] clknet_line_column${column}_$stage]
+    set inst [place_buffer clkbuf_line_${label}_$stage $delay_master [expr {[dict get $line_x $column] + 2}] \
+      [dict get $line_y $column]]
+    lappend nodes [drive $inst [lindex $nodes end] clknet_line_${label}_$stage]
   }
   dict set line_nodes $column $nodes
 }
@@ -289,7 +409,7 @@ foreach column {0 1 2} {
     if {[llength $sinks] == 0} {
       continue
     }
-    set buffer [place_buffer clkbuf_tap_column${column}_$kind $tap_master [expr {[lindex $line_x $column] + 4}] $spine_y]
+    set buffer [place_buffer clkbuf_tap_column${column}_$kind $tap_master [expr {[dict get $line_x $column] + 4}] $spine_y]
     set net [drive $buffer [lindex [dict get $line_nodes $column] $initial_node] clknet_tap_column${column}_$kind]
     foreach iterm $sinks {
       move_pin $iterm $net
@@ -303,23 +423,24 @@ if {[llength [$core_net getITerms]] != 1} {
   error "clock_tree: core_clk still drives [expr {[llength [$core_net getITerms]] - 1}] pins besides the trunk"
 }
 
-# Move each clock gate to the centre of its registers
-# A gate left beside its enable logic can sit at one end of its registers, and its tree is then late at the
-# far end. The tree builder does the same move when it is free to clone gates.
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+# Hang the ring's taps on the ring's line
+# The gate tap stays on the line's root, so that the latest gate sets the ring's insertion delay.
+foreach {kind sinks} [list regs $ring_registers gates $ring_gate_sinks] {
+  if {[llength $sinks] == 0} {
     continue
   }
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
+  extend_line ring 0
+  set buffer [place_buffer clkbuf_tap_ring_$kind $tap_master [expr {$ring_x + 4}] [expr {$spine_y - 2}]]
+  set net [drive $buffer $ring_root clknet_tap_ring_$kind]
+  foreach iterm $sinks {
+    move_pin $iterm $net
   }
-  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  dict set taps ring $kind buffer $buffer
+  dict set taps ring $kind node 0
+  lappend tap_nets [$net getName]
+}
+if {[llength [$ring_net getITerms]] != 1} {
+  error "clock_tree: ring_clk still drives [expr {[llength [$ring_net getITerms]] - 1}] pins besides the ring trunk"
 }
 
 # Legalize the trunk and fix it in place
@@ -331,7 +452,7 @@ foreach inst $trunk {
 }
 
 # Build the leaf trees
-# Only the tap nets, the gated nets and the ring clock get a tree, so the trunk stays as built. Only clock
+# Only the tap nets and the gated nets get a tree, so the trunks stay as built. Only clock
 # buffers may be SLVT. The tree builder clones a clock gate or a tap buffer whose loads lie far apart and moves
 # it to its loads, which undoes the balance and left ring clock gates without a clock, so both are fixed
 # while it runs.
@@ -351,10 +472,9 @@ foreach inst [$block getInsts] {
 foreach inst $held {
   $inst setPlacementStatus FIRM
 }
-set ring_net [[[$block findBTerm ring_clk] getNet] getName]
 set clock_buffers $::env(CLOCK_BUFFERS)
 unset_dont_use $clock_buffers
-clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets $ring_net]] -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets]] -buf_list $clock_buffers \
   -root_buf $::env(CLOCK_ROOT_BUFFER) -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load
 set_dont_use $clock_buffers
@@ -366,7 +486,7 @@ foreach inst [$block getInsts] {
     error "clock_tree: the tree builder cloned [$inst getName]"
   }
 }
-foreach net $trunk_nets {
+foreach net [concat $trunk_nets $ring_trunk_nets] {
   set loads [expr {[llength [$net getITerms]] - 1}]
   if {$loads > 4} {
     error "clock_tree: the tree builder hung [expr {$loads}] loads on trunk net [$net getName]"
@@ -384,12 +504,12 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# stage_delay: the slow delay of one delay line buffer, from the longest line
+# stage_delay: the slow delay of one delay line buffer, from the longest column line
 proc stage_delay {} {
   global line_nodes
   set longest 0
-  dict for {column nodes} $line_nodes {
-    if {[llength $nodes] > [llength [dict get $line_nodes $longest]]} {
+  foreach column {1 2} {
+    if {[llength [dict get $line_nodes $column]] > [llength [dict get $line_nodes $longest]]} {
       set longest $column
     }
   }
@@ -399,10 +519,74 @@ proc stage_delay {} {
   return [expr {($last - $first) / ($count - 1)}]
 }
 
+# ring_group: the ring group of a register, the clock gate above it or the ring's register tap
+proc ring_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set parent [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$parent getMaster] getName]]} {
+      return [$parent getName]
+    }
+    if {[$parent getName] eq "clkbuf_tap_ring_regs"} {
+      return ring
+    }
+    set input [$parent findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "ring_group: [$inst getName] hangs on no clock gate and not on the ring's register tap"
+}
+
+# ring_balance: each ring group's slow and fast mean, its slow minimum and maximum and its size, and the
+# slow latency of every ring register
+proc ring_balance {} {
+  set all [::clock_arrival::latencies ldpc_partition]
+  if {![dict exists $all ring_clk]} {
+    error "ring_balance: ring_clk reaches no register"
+  }
+  set sums [dict create]
+  set registers {}
+  dict for {pin corners} [dict get $all ring_clk] {
+    dict lappend sums [ring_group [sta::sta_to_db_inst [$pin instance]]] [list [dict get $corners slow] [dict get $corners fast]]
+    lappend registers [dict get $corners slow]
+  }
+  set means [dict create]
+  dict for {group values} $sums {
+    set slows [lmap value $values {lindex $value 0}]
+    dict set means $group [list [expr {[tcl::mathop::+ {*}$slows] / [llength $values]}] \
+      [expr {[tcl::mathop::+ {*}[lmap value $values {lindex $value 1}]] / [llength $values]}] \
+      [tcl::mathfunc::min {*}$slows] [tcl::mathfunc::max {*}$slows] [llength $values]]
+  }
+  return [list $means $registers]
+}
+
+# report_ring: writes the ring groups' latencies and the ring's spread (ps) to a report
+proc report_ring {name} {
+  lassign [ring_balance] means registers
+  set file [file join $::env(REPORTS_DIR) ${name}_ring.rpt]
+  set report [open $file w]
+  puts $report [format "%-64s %9s %8s %8s %8s %8s" group registers slow min max fast]
+  dict for {group values} $means {
+    lassign $values slow fast low high count
+    puts $report [format "%-64s %9d %8.1f %8.1f %8.1f %8.1f" $group $count [expr {$slow * 1e12}] [expr {$low * 1e12}] \
+      [expr {$high * 1e12}] [expr {$fast * 1e12}]]
+  }
+  set line [format "ring: %d registers from %.1f to %.1f ps slow, spread %.1f ps" [llength $registers] \
+    [expr {[tcl::mathfunc::min {*}$registers] * 1e12}] [expr {[tcl::mathfunc::max {*}$registers] * 1e12}] \
+    [expr {([tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]) * 1e12}]]
+  puts $report $line
+  close $report
+  puts "$name: $line"
+  puts "report_ring: $file"
+}
+
 # Pad the clock gates and move the taps until every group arrives with the partitions' flops
 # Each group's mean latency is brought to the partition pins' mean plus the partition's own latency. A register
 # tap moves along its delay line. A gate tap moves so that its latest gate's registers meet the target, and each
-# earlier gate gets delay buffers in front of its clock pin.
+# earlier gate gets delay buffers in front of its clock pin. The ring has no partition to meet, so its latest
+# gate, hung on the root of the ring's line, sets the ring's target.
 set pads [dict create]
 foreach entry $gates {
   dict set pads [[lindex $entry 0] getName] {}
@@ -457,7 +641,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       set latest ""
       foreach entry $gates {
         lassign $entry inst gate_column
-        if {$gate_column != $column} {
+        if {$gate_column ne $column} {
           continue
         }
         set gate [$inst getName]
@@ -480,7 +664,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       }
       foreach entry $gates {
         lassign $entry inst gate_column
-        if {$gate_column != $column} {
+        if {$gate_column ne $column} {
           continue
         }
         set gate [$inst getName]
@@ -491,6 +675,52 @@ for {set pass 1} {$pass <= 4} {incr pass} {
           set changed 1
         }
       }
+    }
+  }
+
+  # Balance the ring on its latest group
+  lassign [ring_balance] ring_means
+  set ring_target ""
+  foreach entry $gates {
+    lassign $entry inst gate_column
+    if {$gate_column ne "ring"} {
+      continue
+    }
+    set gate [$inst getName]
+    if {![dict exists $ring_means $gate]} {
+      error "clock_tree: clock gate $gate clocks no register"
+    }
+    set unpadded [expr {[lindex [dict get $ring_means $gate] 0] - [llength [dict get $pads $gate]] * $delay}]
+    dict set unpadded_means $gate $unpadded
+    if {$ring_target eq "" || $unpadded > $ring_target} {
+      set ring_target $unpadded
+    }
+  }
+  if {[dict exists $taps ring regs]} {
+    set mean [lindex [dict get $ring_means ring] 0]
+    set node [dict get $taps ring regs node]
+    set bare [expr {$mean - $node * $delay}]
+    if {$ring_target eq "" || $bare > $ring_target} {
+      set ring_target $bare
+    }
+    puts [format "clock_tree:   ring registers at %.1f ps, on node %d" [expr {$mean * 1e12}] $node]
+    set moved [expr {max(0, $node + int(round(($ring_target - $mean) / $delay)))}]
+    if {$moved != $node} {
+      hang_tap ring regs $moved
+      set changed 1
+    }
+  }
+  puts [format "clock_tree:   ring target %.1f ps" [expr {$ring_target * 1e12}]]
+  foreach entry $gates {
+    lassign $entry inst gate_column
+    if {$gate_column ne "ring"} {
+      continue
+    }
+    set gate [$inst getName]
+    set count [expr {max(0, int(round(($ring_target - [dict get $unpadded_means $gate]) / $delay)))}]
+    if {$count != [llength [dict get $pads $gate]]} {
+      set_pads $gate $count
+      set changed 1
     }
   }
   if {!$changed} {
@@ -518,7 +748,7 @@ dict for {column nodes} $line_nodes {
   dict set line_nodes $column [lrange $nodes 0 $used]
   puts "clock_tree: column $column delay line of $used buffers"
 }
-foreach net $trunk_nets {
+foreach net [concat $trunk_nets $ring_trunk_nets] {
   $net setDoNotTouch 1
 }
 global_connect
@@ -528,6 +758,7 @@ estimate_parasitics -placement
 
 # Report the trunk and the balance
 report_balance 4_cts $::env(PARTITION_CLOCK_LATENCY_PS) $::env(PARTITION_CLOCK_LATENCY_FAST_PS)
+report_ring 4_cts
 report_slack 4_1_cts_before_repair
 report_hold 4_1_cts_before_repair
 

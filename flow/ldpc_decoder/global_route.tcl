@@ -48,7 +48,7 @@ set stack_limit [expr {2 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
 set trunk_nets 0
 set faults {}
 foreach net [$block getNets] {
-  if {![string match clknet_trunk_* [$net getName]]} {
+  if {![string match clknet_trunk_* [$net getName]] && ![string match clknet_ring_trunk_* [$net getName]]} {
     continue
   }
   incr trunk_nets
