@@ -237,6 +237,11 @@ a load beat for an information column is held until the unload has read that col
 The unload reads columns 0 to 230 in order over ``ul_``, reorders each column from residue-major to natural
 order and packs the 33,264 bits into 520 64-bit words.
 
+The words leave through an output register with a one-word skid entry, and every ``dec_`` output comes
+from a register. ``dec_ready`` arrives late in the cycle, so it passes a single multiplexer level on its way
+to the output register, its valid flag, the skid flag and the busy flag, and chooses between two next values
+that are formed from registers alone.
+
 Register ring and schedule loader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -258,6 +263,33 @@ resets, so no reset net has to cross the spine within a cycle. The partitions ta
 register later than the top units.
 Every clock gate is an ICG cell behind the wrapper ``ldpc_clock_gate`` and is open while its domain's reset
 is asserted (enable OR reset), so that gated registers reset too.
+
+A clock gate sits near the root of its branch and is clocked 150 to 250 ps ahead of the registers that it
+gates, so its enable must be a register or a shallow function of registers near it, never a port or a
+partition output. Where the exact load condition is known too late, the gate opens over a wider registered
+window, and the registers either hold through their own data path or are read only together with a valid
+flag:
+
+==========================  ==============================  ==============================================
+Gate                        Enable                          Registers outside the load condition
+==========================  ==============================  ==============================================
+skew FIFO entry             entry at the write pointer,     load the port's beat, kept once pushed
+                            ``llrN_ready``
+load bus data               both FIFO heads valid, while    load the heads, read only with ``ld_valid``
+                            loading or the store is free
+unload output register      unload busy                     hold through a multiplexer on ``dec_ready``
+unload gearbox stage        unload busy                     hold when no word is emitted or taken
+unload skid entry           unload busy, skid entry empty   load the current word, read only when valid
+pair merge data             expected ``pm_`` beat window    read only with the pair's valid flag
+merge broadcast             merged beat valid               load suppressed beats, read only with
+                                                            ``mg_valid``
+BIST result                 collect condition, registered   load a cycle after ``bist_done``, while the
+                                                            fail bits are still valid
+==========================  ==============================  ==============================================
+
+The expected beat window follows from the partition's timing rules: a layer's ``pm_`` beats are on the pins
+24 to 26 cycles after its ``seq_start``, and starts are at least ``SLOT_CYCLES`` apart, so the merge tracks
+them with a 5-bit counter, a 5-bit shift register and the window register.
 
 
 Partition interface

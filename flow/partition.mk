@@ -128,7 +128,7 @@ $(PARTITION_BUILD)/views/ldpc_partition_slow.lib: $(PARTITION_BUILD)/views.stamp
 $(PARTITION_BUILD)/views/ldpc_partition_fast.lib: $(PARTITION_BUILD)/views.stamp
 	mkdir -p $(PARTITION_BUILD)/logs && $(PARTITION_ENV) VIEW_CORNER=fast $(OPENROAD_RUN) flow/lib/views.tcl 2>&1 | tee $(PARTITION_BUILD)/logs/6_views_fast.log
 
-$(PARTITION_BUILD)/views/ldpc_partition_typical.lib: $(PARTITION_BUILD)/views.stamp
+$(PARTITION_BUILD)/views/ldpc_partition_typical.lib: $(PARTITION_BUILD)/views.stamp | $(TYPICAL_LIBS)
 	mkdir -p $(PARTITION_BUILD)/logs && $(PARTITION_ENV) VIEW_CORNER=typical $(OPENROAD_RUN) flow/lib/views.tcl 2>&1 | tee $(PARTITION_BUILD)/logs/6_views_typical.log
 
 $(PARTITION_BUILD)/views/ldpc_partition.lef: $(PARTITION_BUILD)/views/ldpc_partition_slow.lib

@@ -399,13 +399,25 @@ module ldpc_config_executor
 
   assign bist_collect = (state == BIST_WAIT) & (bist_done == '1);
 
+  // Collect the fail bits a cycle after the partitions report done, so that bist_done, a partition output,
+  // does not reach a clock gate. The bits stay valid while bist_done is set, which lasts until the next start.
+  logic bist_collect_late;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      bist_collect_late <= 1'b0;
+    end else begin
+      bist_collect_late <= bist_collect;
+    end
+  end
+
   ldpc_config_register #(
     .WIDTH(72)
   ) u_bist_result (
     .clk    (core_clk),
     .rst    (core_rst),
     .scan_en(scan_en),
-    .load   (bist_collect),
+    .load   (bist_collect_late),
     .d      (bist_fail),
     .q      (bist_result)
   );
@@ -464,5 +476,12 @@ module ldpc_config_executor
     .d      (cfg_word_next),
     .q      ({cfg_write, cfg_address, cfg_wdata})
   );
+
+  // the fail bits are still valid when they are collected
+  always @(posedge core_clk) begin
+    if (!core_rst) begin
+      assert (!bist_collect_late || bist_done == '1);
+    end
+  end
 
 endmodule

@@ -542,6 +542,7 @@ module ldpc_decoder (
     .scan_en     (scan_en),
     .decode_start(decode_start),
     .cancel      (cancel_now),
+    .layer_start (seq_start),
     .pm_valid    (pm_valid),
     .pm_group    (pm_group),
     .pm_data     (pm_data),

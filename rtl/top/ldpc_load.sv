@@ -96,30 +96,32 @@ module ldpc_load (
     .DEPTH(8),
     .WIDTH(BEAT_WIDTH)
   ) u_track0_fifo (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .push      (push0),
-    .push_data ({llr0_first, llr0_tag, llr0_data}),
-    .pop       (pop0),
-    .head_valid(head0_valid),
-    .head_data (head0),
-    .full      (full0)
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .push_window(llr0_ready),
+    .push       (push0),
+    .push_data  ({llr0_first, llr0_tag, llr0_data}),
+    .pop        (pop0),
+    .head_valid (head0_valid),
+    .head_data  (head0),
+    .full       (full0)
   );
 
   ldpc_word_fifo #(
     .DEPTH(8),
     .WIDTH(BEAT_WIDTH)
   ) u_track1_fifo (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .push      (push1),
-    .push_data ({llr1_first, llr1_tag, llr1_data}),
-    .pop       (pop1),
-    .head_valid(head1_valid),
-    .head_data (head1),
-    .full      (full1)
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .push_window(llr1_ready),
+    .push       (push1),
+    .push_data  ({llr1_first, llr1_tag, llr1_data}),
+    .pop        (pop1),
+    .head_valid (head1_valid),
+    .head_data  (head1),
+    .full       (full1)
   );
 
   // framing between codewords
@@ -189,9 +191,11 @@ module ldpc_load (
     end
   end
 
+  // The partitions take ld_data only with ld_valid, so the data register is gated by a registered superset of
+  // pop_pair: both heads valid while a codeword loads or may start.
   ldpc_clock_gate u_data_gate (
     .clk        (clk),
-    .enable     (pop_pair || rst),
+    .enable     ((head0_valid && head1_valid && (loading || store_free)) || rst),
     .test_enable(scan_en),
     .gated_clk  (data_clk)
   );
@@ -201,6 +205,13 @@ module ldpc_load (
     for (int x = 0; x < 24; x++) begin
       ld_data[12*x +: 6] <= head0[6*x +: 6];
       ld_data[12*x + 6 +: 6] <= head1[6*x +: 6];
+    end
+  end
+
+  // the data gate covers every pair taken
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!pop_pair || (head0_valid && head1_valid && (loading || store_free)));
     end
   end
 

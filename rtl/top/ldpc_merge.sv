@@ -5,6 +5,7 @@ module ldpc_merge (
   input  logic          scan_en,
   input  logic          decode_start,
   input  logic          cancel,
+  input  logic          layer_start,
 
   input  logic [5:0]    pm_valid,
   input  logic [11:0]   pm_group,
@@ -25,6 +26,33 @@ module ldpc_merge (
   end
 
   localparam int PAIR_BITS = 768;
+  localparam int PM_DELAY = 24;
+  localparam logic [4:0] START_SPACING = 5'(SLOT_CYCLES);
+
+  // expected partial-minimum beats
+  // The partitions put a layer's three pm_ beats on their pins PM_DELAY to PM_DELAY + 2 cycles after its
+  // seq_start. The pair registers are gated by this registered window instead of by pm_valid, which comes from
+  // the partitions too late for a clock gate. Starts are at least SLOT_CYCLES apart, so one counter covers the
+  // first SLOT_CYCLES cycles of each layer and a short shift register the rest.
+  logic [4:0]                          start_countdown;
+  logic [PM_DELAY-SLOT_CYCLES:0]       start_delay;
+  logic                                beat_window;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_countdown <= '0;
+      start_delay <= '0;
+      beat_window <= 1'b0;
+    end else begin
+      if (layer_start) begin
+        start_countdown <= START_SPACING;
+      end else if (start_countdown != '0) begin
+        start_countdown <= start_countdown - 5'd1;
+      end
+      start_delay <= {start_delay[PM_DELAY-SLOT_CYCLES-1:0], start_countdown == 5'd1};
+      beat_window <= |start_delay[PM_DELAY-SLOT_CYCLES:PM_DELAY-SLOT_CYCLES-2];
+    end
+  end
 
   // pair merge, one per floorplan column
   logic [2:0]               pair_valid;
@@ -41,6 +69,7 @@ module ldpc_merge (
       .clk          (clk),
       .rst          (rst),
       .scan_en      (scan_en),
+      .beat_window  (beat_window),
       .upper_valid  (pm_valid[k]),
       .upper_group  (pm_group[2*k +: 2]),
       .upper_data   (pm_data[PM_WIDTH*k +: PM_WIDTH]),
@@ -246,6 +275,8 @@ module ldpc_merge (
   end
 
   // broadcast, one register per floorplan column
+  // The broadcast registers load every merged beat, also one that is suppressed, because the cancel comes too
+  // late for their clock gate. The partitions take mg_data only with mg_valid.
   logic broadcast_clk;
 
   always_ff @(posedge clk) begin
@@ -260,7 +291,7 @@ module ldpc_merge (
 
   ldpc_clock_gate u_broadcast_gate (
     .clk        (clk),
-    .enable     ((message_valid && beat_pass) || rst),
+    .enable     (message_valid || rst),
     .test_enable(scan_en),
     .gated_clk  (broadcast_clk)
   );
@@ -286,6 +317,8 @@ module ldpc_merge (
     if (!rst) begin
       assert (pair_valid == 3'b000 || pair_valid == 3'b111);
       assert (!pair_valid[0] || (pair_group[3:2] == pair_group[1:0] && pair_group[5:4] == pair_group[1:0]));
+      assert (!(|pm_valid) || beat_window);
+      assert (!layer_start || start_countdown <= 5'd1);
     end
   end
 

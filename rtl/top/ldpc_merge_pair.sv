@@ -3,6 +3,7 @@ module ldpc_merge_pair (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         beat_window,
   input  logic         upper_valid,
   input  logic [1:0]   upper_group,
   input  logic [719:0] upper_data,
@@ -62,9 +63,10 @@ module ldpc_merge_pair (
     end
   end
 
+  // The data registers are read only with merged_valid, so the expected beat window of the merge gates them.
   ldpc_clock_gate u_data_gate (
     .clk        (clk),
-    .enable     (beat_valid || rst),
+    .enable     (beat_window || rst),
     .test_enable(scan_en),
     .gated_clk  (data_clk)
   );

@@ -145,15 +145,16 @@ module ldpc_unload (
     .DEPTH(BUFFER_COLUMNS),
     .WIDTH(144)
   ) u_column_fifo (
-    .clk       (clk),
-    .rst       (rst),
-    .scan_en   (scan_en),
-    .push      (capture_valid),
-    .push_data (capture),
-    .pop       (take),
-    .head_valid(column_valid),
-    .head_data (column),
-    .full      (column_full)
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .push_window(capture_valid),
+    .push       (capture_valid),
+    .push_data  (capture),
+    .pop        (take),
+    .head_valid (column_valid),
+    .head_data  (column),
+    .full       (column_full)
   );
 
   // 144-to-64-bit gearbox, filled in 16-bit units
@@ -182,9 +183,11 @@ module ldpc_unload (
     end
   end
 
+  // The stage gate opens for the whole unload, because emit and take come too late for a gate clocked ahead of
+  // its registers. The stage holds by itself in a cycle with neither.
   ldpc_clock_gate u_stage_gate (
     .clk        (clk),
-    .enable     (emit || take || rst),
+    .enable     (busy || rst),
     .test_enable(scan_en),
     .gated_clk  (stage_clk)
   );
@@ -211,10 +214,10 @@ module ldpc_unload (
 
   // output register with one skid entry, so dec_ready only steers the last stage
   // Every output comes straight from a register. The output register loads in every cycle in which it is free,
-  // with a status of 0 when no word comes, and the skid entry takes every word emitted, so that dec_ready
-  // reaches only the output clock gate and the two valid flags.
+  // with a status of 0 when no word comes, and the skid entry takes every word emitted. Each flop that
+  // dec_ready reaches chooses between two next values formed from registers alone, so that the late port
+  // passes a single multiplexer. The output and skid gates open for the whole unload for the same reason.
   logic [15:0] status_hold;
-  logic        output_free;
   logic        output_valid;
   logic        word_last;
   logic [63:0] skid_data;
@@ -223,52 +226,79 @@ module ldpc_unload (
   logic        output_clk;
   logic        skid_clk;
 
-  assign output_free = !output_valid || dec_ready;
   assign word_last = (word_count == LAST_WORD);
+
+  // next output word, from the skid entry first
+  logic        offer_valid;
+  logic [63:0] offer_data;
+  logic        offer_first;
+  logic        offer_last;
+  logic [15:0] offer_status;
+
+  assign offer_valid = skid_valid || emit;
+  assign offer_data = skid_valid ? skid_data : word;
+  assign offer_first = skid_valid ? skid_first : (word_count == 10'd0);
+  assign offer_last = skid_valid ? skid_last : word_last;
+  // Mask the status instead of selecting 0, so that synthesis does not fold the late status condition into a
+  // synchronous reset behind the dec_ready enable.
+  assign offer_status = status_hold & {16{(skid_valid ? skid_last : (emit && word_last)) && !rst}};
+
+  // next values with dec_ready low and with dec_ready high
+  logic        valid_held;
+  logic        valid_taken;
+  logic        skid_held;
+  logic        busy_held;
+  logic        busy_taken;
+  logic [63:0] data_held;
+  logic        first_held;
+  logic        last_held;
+  logic [15:0] status_held;
+
+  assign valid_held = output_valid || offer_valid;
+  assign valid_taken = offer_valid;
+  assign skid_held = output_valid && offer_valid;
+  assign busy_held = busy || start;
+  assign busy_taken = (busy && !(output_valid && dec_last)) || start;
+  assign data_held = output_valid ? dec_data : offer_data;
+  assign first_held = output_valid ? dec_first : offer_first;
+  assign last_held = output_valid ? dec_last : offer_last;
+  assign status_held = output_valid ? dec_status : offer_status;
 
   // The valid flag also clears on the unit's reset request, so that it is low in every cycle of the reset.
   always_ff @(posedge clk) begin
     if (rst || rst_in) begin
       output_valid <= 1'b0;
-    end else if (output_free) begin
-      output_valid <= skid_valid || emit;
+    end else begin
+      output_valid <= dec_ready ? valid_taken : valid_held;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
-    end else if (output_free) begin
-      skid_valid <= 1'b0;
-    end else if (emit) begin
-      skid_valid <= 1'b1;
+    end else begin
+      skid_valid <= !dec_ready && skid_held;
     end
   end
 
   ldpc_clock_gate u_output_gate (
     .clk        (clk),
-    .enable     (output_free || rst),
+    .enable     (busy || rst),
     .test_enable(scan_en),
     .gated_clk  (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    if (skid_valid) begin
-      dec_data <= skid_data;
-      dec_first <= skid_first;
-      dec_last <= skid_last;
-      dec_status <= (skid_last && !rst) ? status_hold : '0;
-    end else begin
-      dec_data <= word;
-      dec_first <= (word_count == 10'd0);
-      dec_last <= word_last;
-      dec_status <= (emit && word_last && !rst) ? status_hold : '0;
-    end
+    dec_data <= dec_ready ? offer_data : data_held;
+    dec_first <= dec_ready ? offer_first : first_held;
+    dec_last <= dec_ready ? offer_last : last_held;
+    dec_status <= dec_ready ? offer_status : status_held;
   end
 
+  // The skid entry holds while it is valid and takes the current word in every other cycle.
   ldpc_clock_gate u_skid_gate (
     .clk        (clk),
-    .enable     (emit || rst),
+    .enable     ((busy && !skid_valid) || rst),
     .test_enable(scan_en),
     .gated_clk  (skid_clk)
   );
@@ -283,10 +313,8 @@ module ldpc_unload (
   always_ff @(posedge clk) begin
     if (rst) begin
       busy <= 1'b0;
-    end else if (start) begin
-      busy <= 1'b1;
-    end else if (dec_valid && dec_ready && dec_last) begin
-      busy <= 1'b0;
+    end else begin
+      busy <= dec_ready ? busy_taken : busy_held;
     end
   end
 
@@ -306,6 +334,7 @@ module ldpc_unload (
       assert (answer == ul_valid);
       assert (answer_any == (|answer));
       assert (!reading || (read_count < COLUMN_COUNT));
+      assert (!(emit || take || output_valid || skid_valid) || busy);
     end
   end
 

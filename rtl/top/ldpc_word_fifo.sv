@@ -6,6 +6,7 @@ module ldpc_word_fifo #(
   input  logic             clk,
   input  logic             rst,
   input  logic             scan_en,
+  input  logic             push_window,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -41,13 +42,16 @@ module ldpc_word_fifo #(
   end
 
   // storage, one clock gate per entry
+  // The entry at the write pointer is free and loads push_data in every cycle with push_window high, so that
+  // push, which may come from a port, never reaches a clock gate. push_window must be a registered superset of
+  // push.
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] entry;
 
     ldpc_clock_gate u_gate (
       .clk        (clk),
-      .enable     ((push && write_pointer == POINTER_BITS'(e)) || rst),
+      .enable     ((push_window && write_pointer == POINTER_BITS'(e)) || rst),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );
@@ -67,7 +71,8 @@ module ldpc_word_fifo #(
   always @(posedge clk) begin
     if (!rst) begin
       assert (!(pop && !head_valid));
-      assert (!(push && full && !pop));
+      assert (!(push && full));
+      assert (!push || push_window);
     end
   end
 

@@ -104,13 +104,17 @@ log::
 
 Run 4 routed global route run 5 (about 119,000 instances, 705 global-route overflows) at 12 threads,
 with a 48 GB swap file outside the project beside the machine's 47 GB. The first pass peaked at 46.2 GB
-and left 53,105 violations; later passes brought them to 11,772, 9,661 and then 6 by the 49th iteration,
-after about 90 minutes, when the session's runs were stopped. No routed database was saved::
+and left 53,105 violations; later passes brought them to 11,772, 9,661 and then 6 by the 49th iteration. The router finished its 64 iterations with 6 violations, but the stage then
+stopped in filler placement (``DPL-0050 No fillers found for LVTN``: the filler list held RVT cells only),
+and make deleted the unsaved database. The stage now saves the routed database before fill, fill is a stage
+of its own (``make partition-fill``) and the filler list holds all three threshold-voltage sets::
 
    [INFO DRT-0199]   Number of violations = 53105.
    [INFO DRT-0267] cpu time = 04:04:21, elapsed time = 00:22:20, memory = 43424.57 (MB), peak = 46154.23 (MB)
    [INFO DRT-0199]   Number of violations = 11772.
    [INFO DRT-0199]   Number of violations = 6.
+   detail_route: 6 violations left
+   [ERROR DPL-0050] No fillers found for LVTN.
 
 With swap the router fits; it needs about 48 GB at its peak, so a run on a machine of this size needs the
 swap file (fallocate, mkswap and swapon on a 48 GB file), which the flow does not make for you. Extraction,
