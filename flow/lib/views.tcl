@@ -17,6 +17,11 @@ read_spef [file join $::env(RESULTS_DIR) 6_final.spef]
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Time scan_en into its registers
+# The flow's constraints drop its setup paths, which would leave the view
+# without a setup arc for the top's shift mode.
+unset_path_exceptions -setup -from [get_ports scan_en]
+
 # Write the timing model
 set views [file join $::env(RESULTS_DIR) views]
 file mkdir $views
