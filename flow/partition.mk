@@ -31,7 +31,7 @@ PARTITION_OPENROAD = mkdir -p $(PARTITION_BUILD)/reports $(PARTITION_BUILD)/logs
 	$(PARTITION_ENV) $(OPENROAD_RUN)
 
 .PHONY: partition-synth partition-floorplan partition-global-place partition-place partition-cts \
-	partition-global-route partition-route partition-fill partition-final partition-gds partition-check partition-clean
+	partition-global-route partition-route partition-eco partition-fill partition-final partition-gds partition-check partition-clean
 partition-synth: $(PARTITION_BUILD)/1_synth.v
 partition-floorplan: $(PARTITION_BUILD)/2_floorplan.odb
 partition-global-place: $(PARTITION_BUILD)/3_1_global_place.odb
@@ -39,6 +39,7 @@ partition-place: $(PARTITION_BUILD)/3_2_detail_place.odb
 partition-cts: $(PARTITION_BUILD)/4_cts.odb
 partition-global-route: $(PARTITION_BUILD)/5_1_global_route.odb
 partition-route: $(PARTITION_BUILD)/5_2_route.odb
+partition-eco: $(PARTITION_BUILD)/5_2_eco.odb
 partition-fill: $(PARTITION_BUILD)/5_3_fill.odb
 partition-final: $(PARTITION_BUILD)/6_final.odb
 partition-gds: $(PARTITION_BUILD)/6_final.gds
@@ -89,8 +90,11 @@ $(eval $(call partition_stage,global_route,4_cts.odb,5_1_global_route.odb,flow/l
 # Detailed route
 $(eval $(call partition_stage,route,5_1_global_route.odb,5_2_route.odb,flow/lib/detail_route.tcl))
 
+# Setup repair by threshold-voltage swaps on the routed database
+$(eval $(call partition_stage,eco,5_2_route.odb,5_2_eco.odb,flow/lib/eco.tcl))
+
 # Filler and decap cells, and the placement, antenna and supply checks
-$(eval $(call partition_stage,fill,5_2_route.odb,5_3_fill.odb,flow/lib/fill.tcl))
+$(eval $(call partition_stage,fill,5_2_eco.odb,5_3_fill.odb,flow/lib/fill.tcl))
 
 # Netlist, DEF, extraction and timing
 $(eval $(call partition_stage,final,5_3_fill.odb,6_final.odb,flow/lib/final.tcl))

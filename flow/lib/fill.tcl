@@ -5,7 +5,12 @@ source flow/lib/checks.tcl
 source [block_file setup.tcl]
 
 set ::clock_tree_built 1
-load_stage 5_2_route.odb both
+# Open the routed database, or the block's ECO database where it has one
+set input 5_2_route.odb
+if {[info exists ::env(FILL_INPUT)]} {
+  set input $::env(FILL_INPUT)
+}
+load_stage $input both
 set_propagated_clock [all_clocks]
 
 filler_placement $::env(FILL_CELLS)
