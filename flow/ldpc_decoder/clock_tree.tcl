@@ -762,7 +762,10 @@ report_ring 4_cts
 report_slack 4_1_cts_before_repair
 report_hold 4_1_cts_before_repair
 
-# Repair setup, then hold at both corners
+# Repair slew and load, then setup, then hold at both corners
+# Moving the clock gates to their registers stretches their enable nets, one
+# of which reached a 1 ns slew and stalled setup repair for half an hour.
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 global_connect

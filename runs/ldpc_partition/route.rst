@@ -1,9 +1,9 @@
 Routing of ldpc_partition
 =========================
 
-``make partition-global-route`` routes the clock-tree database globally and repairs setup with routed
-parasitics; ``make partition-route`` routes it in detail from the saved guides and fills the rows. Timing
-is at both corners with both loaded.
+``make partition-global-route`` routes the clock-tree database globally, ``make partition-route`` routes
+it in detail from the saved guides, ``make partition-eco`` repairs setup on the routed database and ``make
+partition-fill`` fills the rows. Timing is at both corners with both loaded.
 
 Global route
 ------------
@@ -104,8 +104,8 @@ log::
 
 Run 4 routed global route run 5 (about 119,000 instances, 705 global-route overflows) at 12 threads,
 with a 48 GB swap file outside the project beside the machine's 47 GB. The first pass peaked at 46.2 GB
-and left 53,105 violations; later passes brought them to 11,772, 9,661 and then 6 by the 49th iteration. The router finished its 64 iterations with 6 violations, but the stage then
-stopped in filler placement (``DPL-0050 No fillers found for LVTN``: the filler list held RVT cells only),
+and left 53,105 violations; later passes brought them to 11,772, 9,661 and then 6 by the 49th iteration.
+The router finished its 64 iterations with 6 violations, but the stage then stopped in filler placement (``DPL-0050 No fillers found for LVTN``: the filler list held RVT cells only),
 and make deleted the unsaved database. The stage now saves the routed database before fill, fill is a stage
 of its own (``make partition-fill``) and the filler list holds all three threshold-voltage sets::
 
@@ -117,5 +117,56 @@ of its own (``make partition-fill``) and the filler list holds all three thresho
    [ERROR DPL-0050] No fillers found for LVTN.
 
 With swap the router fits; it needs about 48 GB at its peak, so a run on a machine of this size needs the
-swap file (fallocate, mkswap and swapon on a 48 GB file), which the flow does not make for you. Extraction,
-GDS, views and the sign-off runs follow once a run completes.
+swap file (fallocate, mkswap and swapon on a 48 GB file), which the flow does not make for you.
+
+Run 5 repeated run 4 from the same global route at commit ``cda42c4`` (12 threads, with other runs on the
+machine and up to 13 GB in swap). It took 1 hour 46 minutes and left 6 violations, all M4 spacing between
+an SRAM's ``rdata[0]`` pin wire and the neighbouring SRAM's edge, where the columns of macros stand one
+halo apart::
+
+   [INFO DRT-0199]   Number of violations = 53105.
+   [INFO DRT-0199]   Number of violations = 11772.
+   [INFO DRT-0199]   Number of violations = 9661.
+   [INFO DRT-0199]   Number of violations = 603.
+   [INFO DRT-0199]   Number of violations = 42.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0267] cpu time = 18:03:30, elapsed time = 01:45:32, memory = 29851.03 (MB), peak = 46258.12 (MB)
+   detail_route: 6 violations left
+
+The 6 stayed from the 7th iteration to the 64th. They need the SRAMs' pin edges a track further from
+their neighbours, which is a floorplan change.
+
+ECO
+---
+
+``make partition-eco`` extracts the routed database and repairs setup by threshold-voltage swaps alone.
+Each swap keeps the cell's footprint and pins, so no wire changes, and the stage fails if any cell is added
+or changes size. SLVT is barred everywhere else in the flow and is allowed here only. The router's callbacks
+crash OpenROAD on a master swap unless incremental routing is open (signal 11 in
+``grt::GlobalRouter::addDirtyNet``), so the stage opens it and never closes it.
+
+=====  ==========================================  ==========================================
+Run    Result                                      Cause and fix
+=====  ==========================================  ==========================================
+1      stopped by its own check: 57 cells resized  the repair's default moves include size-up;
+       to wider masters                            the stage now runs the swap move alone
+2      stopped by its own check: 4 cells resized   the swap move may take an equivalent cell of
+                                                   another drive strength; such a swap now
+                                                   takes the same size in the new flavour
+3      370 cells swapped; setup -287.0 to -161.3   passed
+       ps, TNS -76.6 to -0.68 ns; hold -213.5 ps
+       unchanged
+=====  ==========================================  ==========================================
+
+A repair with buffering was tried first and stopped in ``RSZ-0074`` (``Failed to build tree from global
+routes``): with overflow left, some nets' guides do not reach every pin, and the resizer's rebuffering
+builds its trees from them. Hold and slew repair need new cells, and with them incremental global and
+detailed routing, which is not scripted yet.
+
+The worst path left after run 3 in the stage's own report is ``u_phase2_front.x1_slot[2]`` to
+``old_message[3]`` of group 22, launched 252 ps late by the clock tree (627.7 against 375.8 ps) over a
+46 fF wire with a 600 ps slew at the flop. The final stage, which extracts the filled database again and
+reads the constraints after the parasitics, reports the block afterwards as::
+
+   6_final: wns 4.7 ps, tns 0.0 ps
+   6_final: hold wns -201.6 ps, tns -29432.3 ps
