@@ -477,9 +477,16 @@ module ldpc_config_executor
     .q      ({cfg_write, cfg_address, cfg_wdata})
   );
 
+  // assertion enable
+  // Start checking only after core_rst has been high on four edges in a row. Its register and the two
+  // synchronizer flops before it start at arbitrary values, so core_rst can read low before any reset.
+  logic [2:0] reset_edges = '0;
+
   // the fail bits are still valid when they are collected
   always @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= core_rst ? reset_edges + 3'd1 : 3'd0;
+    end else if (!core_rst) begin
       assert (!bist_collect_late || bist_done == '1);
     end
   end

@@ -616,9 +616,16 @@ module ldpc_decoder (
     .dec_status  (dec_status)
   );
 
+  // assertion enable
+  // Start checking only after core_rst has been high on four edges in a row. Its register and the two
+  // synchronizer flops before it start at arbitrary values, so core_rst can read low before any reset.
+  logic [2:0] reset_edges = '0;
+
   // load and unload never meet on one partition cycle, and no command acts on a codeword in flight
   always @(posedge core_clk) begin
-    if (!core_rst) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= core_rst ? reset_edges + 3'd1 : 3'd0;
+    end else if (!core_rst) begin
       assert (!((|ld_valid) && ld_beat == 2'd2 && (|ul_request)));
       assert (!(codeword_active && ((|cfg_valid) || bist_start || config_busy)));
     end

@@ -208,9 +208,16 @@ module ldpc_load (
     end
   end
 
+  // assertion enable
+  // Start checking only after rst has been high on four edges in a row. Its register and the two
+  // synchronizer flops before it start at arbitrary values, so rst can read low before any reset.
+  logic [2:0] reset_edges = '0;
+
   // the data gate covers every pair taken
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
+    end else if (!rst) begin
       assert (!pop_pair || (head0_valid && head1_valid && (loading || store_free)));
     end
   end

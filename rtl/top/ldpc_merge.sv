@@ -312,9 +312,16 @@ module ldpc_merge (
     end
   endfunction
 
+  // assertion enable
+  // Start checking only after rst has been high on four edges in a row. Its register and the two
+  // synchronizer flops before it start at arbitrary values, so rst can read low before any reset.
+  logic [2:0] reset_edges = '0;
+
   // all three columns send their beats together
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
+    end else if (!rst) begin
       assert (pair_valid == 3'b000 || pair_valid == 3'b111);
       assert (!pair_valid[0] || (pair_group[3:2] == pair_group[1:0] && pair_group[5:4] == pair_group[1:0]));
       assert (!(|pm_valid) || beat_window);

@@ -78,9 +78,16 @@ module ldpc_merge_pair (
     merged_lower <= lower_wins;
   end
 
+  // assertion enable
+  // Start checking only after rst has been high on four edges in a row. Its register and the two
+  // synchronizer flops before it start at arbitrary values, so rst can read low before any reset.
+  logic [2:0] reset_edges = '0;
+
   // both partitions of a column send their beats together
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
+    end else if (!rst) begin
       assert (upper_valid == lower_valid);
       assert (!upper_valid || upper_group == lower_group);
     end

@@ -255,9 +255,16 @@ module ldpc_sequencer (
     end
   end
 
+  // assertion enable
+  // Start checking only after rst has been high on four edges in a row. Its register and the two
+  // synchronizer flops before it start at arbitrary values, so rst can read low before any reset.
+  logic [2:0] reset_edges = '0;
+
   // scoreboard consistency
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
+    end else if (!rst) begin
       assert (!issue || (needed & pending) == '0);
       assert (!decode_start || pending == '0);
       assert (!active || cancelled || (written & ~pending) == '0);

@@ -82,9 +82,16 @@ module ldpc_syndrome (
     end
   end
 
+  // assertion enable
+  // Start checking only after rst has been high on four edges in a row. Its register and the two
+  // synchronizer flops before it start at arbitrary values, so rst can read low before any reset.
+  logic [2:0] reset_edges = '0;
+
   // every partition sends its beats together
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
+    end else if (!rst) begin
       for (int p = 1; p < PARTITIONS; p++) begin
         assert (sy_valid[p] == sy_valid[0]);
         assert (!sy_valid[0] || sy_group[2*p +: 2] == sy_group[1:0]);

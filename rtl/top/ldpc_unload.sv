@@ -326,8 +326,15 @@ module ldpc_unload (
 
   assign dec_valid = output_valid;
 
+  // assertion enable
+  // Start checking only after rst has been high on four edges in a row. Its register and the two
+  // synchronizer flops before it start at arbitrary values, so rst can read low before any reset.
+  logic [2:0] reset_edges = '0;
+
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
+    end else if (!rst) begin
       assert (!start || !busy);
       assert (!take || columns_taken < COLUMN_COUNT);
       assert (!(capture_valid && column_full));

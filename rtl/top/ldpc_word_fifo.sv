@@ -67,9 +67,16 @@ module ldpc_word_fifo #(
   assign head_data = entry_data[read_pointer];
   assign full = (count == COUNT_BITS'(DEPTH));
 
+  // assertion enable
+  // Start checking only after rst has been high on four edges in a row. Its register and the two
+  // synchronizer flops before it start at arbitrary values, so rst can read low before any reset.
+  logic [2:0] reset_edges = '0;
+
   // never pop an empty FIFO or push a full one
   always @(posedge clk) begin
-    if (!rst) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
+    end else if (!rst) begin
       assert (!(pop && !head_valid));
       assert (!(push && full));
       assert (!push || push_window);
