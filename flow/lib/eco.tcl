@@ -1,6 +1,9 @@
 # ECO stage: setup repair on the routed database by threshold-voltage swaps
 # Each swap keeps the cell's footprint and pins, so no wire changes. Hold and
 # slew repair need new cells and wiring, and are left to the clock tree stage.
+# The repair's incremental routing removes the wires of every net it touches,
+# so this session only writes the swap list, and eco_apply.tcl applies it to
+# the routed database in a session of its own.
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source [block_file setup.tcl]
@@ -87,7 +90,14 @@ if {[dict size $masters] != [llength [$block getInsts]] || [llength $faults]} {
 }
 puts "eco: $swapped cells swapped, no cell added or resized"
 
-# Report
-report_slack 5_2_eco 50
-report_hold 5_2_eco 50
-save_stage 5_2_eco.odb
+# Write the swap list
+report_slack 5_2_eco_estimate 50
+set list [open [file join $::env(RESULTS_DIR) 5_2_eco_swaps.tsv] w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master ne [lindex [dict get $masters $name] 0]} {
+    puts $list "$name\t$master"
+  }
+}
+close $list

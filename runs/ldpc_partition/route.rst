@@ -142,8 +142,8 @@ ECO
 ``make partition-eco`` extracts the routed database and repairs setup by threshold-voltage swaps alone.
 Each swap keeps the cell's footprint and pins, so no wire changes, and the stage fails if any cell is added
 or changes size. SLVT is barred everywhere else in the flow and is allowed here only. The router's callbacks
-crash OpenROAD on a master swap unless incremental routing is open (signal 11 in
-``grt::GlobalRouter::addDirtyNet``), so the stage opens it and never closes it.
+crash OpenROAD on the resizer's master swaps unless incremental routing is open (signal 11 in
+``grt::GlobalRouter::addDirtyNet``), so the repair session opens it.
 
 =====  ==========================================  ==========================================
 Run    Result                                      Cause and fix
@@ -153,9 +153,14 @@ Run    Result                                      Cause and fix
 2      stopped by its own check: 4 cells resized   the swap move may take an equivalent cell of
                                                    another drive strength; such a swap now
                                                    takes the same size in the new flavour
-3      370 cells swapped; setup -287.0 to -161.3   passed
-       ps, TNS -76.6 to -0.68 ns; hold -213.5 ps
-       unchanged
+3      370 cells swapped; the final stage read     the repair's incremental routing had removed
+       +4.7 ps, but sign-off found 825 nets open   the wires of every net that a swapped cell
+       and without parasitics                      touches; the repair now only writes a swap
+                                                   list, and a second session applies it to the
+                                                   routed database and checks each wire stays
+4      370 cells swapped, every wire kept; setup   passed
+       -287.0 to -161.3 ps, TNS -76.6 to -0.68
+       ns; hold -213.5 ps unchanged
 =====  ==========================================  ==========================================
 
 A repair with buffering was tried first and stopped in ``RSZ-0074`` (``Failed to build tree from global
@@ -163,10 +168,10 @@ routes``): with overflow left, some nets' guides do not reach every pin, and the
 builds its trees from them. Hold and slew repair need new cells, and with them incremental global and
 detailed routing, which is not scripted yet.
 
-The worst path left after run 3 in the stage's own report is ``u_phase2_front.x1_slot[2]`` to
-``old_message[3]`` of group 22, launched 252 ps late by the clock tree (627.7 against 375.8 ps) over a
-46 fF wire with a 600 ps slew at the flop. The final stage, which extracts the filled database again and
-reads the constraints after the parasitics, reports the block afterwards as::
+The worst path left after run 4 is ``u_phase2_front.x1_slot[2]`` to ``old_message[3]`` of group 22,
+launched 252 ps late by the clock tree (627.7 against 375.8 ps) over a 46 fF wire with a 600 ps slew at
+the flop::
 
-   6_final: wns 4.7 ps, tns 0.0 ps
-   6_final: hold wns -201.6 ps, tns -29432.3 ps
+   eco_apply: 370 cells swapped, every wire kept
+   5_2_eco: wns -161.3 ps, tns -678.0 ps
+   5_2_eco: hold wns -213.5 ps, tns -28327.3 ps
