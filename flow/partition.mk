@@ -139,3 +139,11 @@ $(PARTITION_BUILD)/views/ldpc_partition_typical.lib: $(PARTITION_BUILD)/views.st
 	mkdir -p $(PARTITION_BUILD)/logs && $(PARTITION_ENV) VIEW_CORNER=typical $(OPENROAD_RUN) flow/lib/views.tcl 2>&1 | tee $(PARTITION_BUILD)/logs/6_views_typical.log
 
 $(PARTITION_BUILD)/views/ldpc_partition.lef: $(PARTITION_BUILD)/views/ldpc_partition_slow.lib
+
+# Layout picture of the GDS, metal layers M1 to M6
+PARTITION_METAL_LAYERS := 19/0,20/0,30/0,40/0,50/0,60/0
+.PHONY: partition-picture
+partition-picture: $(PARTITION_BUILD)/6_final.png
+
+$(PARTITION_BUILD)/6_final.png: $(PARTITION_BUILD)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --png $@ --show $(PARTITION_METAL_LAYERS)

@@ -169,3 +169,43 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - not routed
      - not read
      - ldpc_decoder/global_route.rst
+   * - global route 5
+     - ldpc_partition
+     - global route, no repair
+     - -324.6
+     - -68,003
+     - -222.8
+     - 705
+     - not routed
+     - not read
+     - ldpc_partition/route.rst
+   * - detailed route 5
+     - ldpc_partition
+     - detailed route, fill, extraction (before the ECO)
+     - -287.0
+     - -76,552
+     - -213.5
+     - 705
+     - 6
+     - 18,496 (sign-off run)
+     - ldpc_partition/route.rst
+   * - ECO 4
+     - ldpc_partition
+     - 370 threshold-voltage swaps, fill, extraction, GDS, views
+     - -161.3
+     - -678
+     - -213.5
+     - 705
+     - 6
+     - not read
+     - ldpc_partition/route.rst
+   * - clock tree 5
+     - ldpc_decoder
+     - ring trunk, gate moves, repair on the partition's routed views
+     - -140.4
+     - -8,008
+     - -99.2
+     - not routed
+     - not routed
+     - not read
+     - ldpc_decoder/clock_tree.rst

@@ -127,6 +127,38 @@ The ring clock has an ordinary tree from its south pin. Its gated trees are not 
 ungated registers, and its latency spans 189.5 to 701.8 ps at the flow's corners (512.3 ps of skew, in
 ``4_cts_clock.rpt``), which hold repair covers.
 
+Run 5
+-----
+
+Run 5 is the first on the partition's routed views (detailed route run 5 and its ECO), on the placement of
+the RTL with registered clock-gate enables. Its synthesis and placement read the partition's views from
+before the ECO, which changed only the partition's timing arcs, so make would redo them from synthesis.
+Four changes went in:
+
+- The ring clock has a trunk of four BUFx12 SLVT buffers up the channel at x = 554.7 um, with the trunk's
+  non-default rule, and a delay line with a register tap and a gate tap. The tree builder gets only the
+  ring's tap and gated nets, so it no longer puts its own delay buffers in front of the ungated registers.
+- Clock gates move to the centre of their registers before they are sorted into columns, and every ICGx1
+  becomes an ICGx4 of the same flavour.
+- The middle column's delay line starts at the spine centre.
+- repair_design runs before setup repair. The gate moves had stretched one enable net to a NAND2x1 driving
+  66 fF at a 1 ns slew, and setup repair sat on its first iteration for half an hour before this.
+
+The six partition pins are within 1.9 ps (slow) and 2.4 ps (fast) of each other at 417 to 419 ps, and every
+register group of the core clock lies within 9 ps of its target (pin mean plus the partition's 400 ps). The
+ring's 713 registers span 493.2 to 582.7 ps, 89.4 ps::
+
+   4_cts: wns -140.4 ps, tns -8008.0 ps
+   4_cts: hold wns -99.2 ps, tns -11083.1 ps
+     -140.4     4  scan_in[22] -> u_partition_2/scan_in[6]
+     -135.8     5  scan_in[43] -> u_partition_5/scan_in[3]
+      -64.6    11  dec_ready -> u_unload.dec_status[0]$_DFFE_PP_/D
+
+The worst setup paths are scan inputs into the partitions, timed at the functional period in the flow's
+mode only, and then ``dec_ready`` into the decision register's select. Hold repair inserted 13,273
+buffers and stopped with ``RSZ-0064`` at -99.2 ps (11,826 endpoints missed before repair). The trunk to the
+partition pins is 417 to 419 ps by the placement estimate, against 265 ps.
+
 Not checked
 -----------
 
