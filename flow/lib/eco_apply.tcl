@@ -40,6 +40,9 @@ if {$swapped == 0} {
 }
 puts "eco_apply: $swapped cells swapped, every wire kept"
 
+# Save before extraction, which drops the router's patches
+save_stage 5_2_eco.odb
+
 # Report with the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -49,4 +52,3 @@ read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_slack 5_2_eco 50
 report_hold 5_2_eco 50
-save_stage 5_2_eco.odb
