@@ -189,7 +189,7 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - 6
      - 18,496 (sign-off run)
      - ldpc_partition/route.rst
-   * - ECO 4
+   * - ECO 5
      - ldpc_partition
      - 370 threshold-voltage swaps, fill, extraction, GDS, views
      - -161.3
@@ -209,3 +209,13 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - not routed
      - not read
      - ldpc_decoder/clock_tree.rst
+   * - global route 2
+     - ldpc_decoder
+     - global route; stopped in setup repair
+     - -823.1 (before repair)
+     - -30,761
+     - -138.4
+     - 0
+     - not routed
+     - not read
+     - ldpc_decoder/global_route.rst

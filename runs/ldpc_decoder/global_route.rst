@@ -76,3 +76,23 @@ Not checked
 
 The detailed route, extraction and the partition's real views. The taps were not moved again on routed
 parasitics, and the trunk's double width is not in the estimate.
+
+Run 2
+-----
+
+Run 2 routed clock tree run 5 on the partition's routed views. With 13,273 more hold buffers than run 1
+had, the router needed three rounds of extra congestion iterations and 1 hour 17 minutes to end without
+overflow. Before repair, setup read -823.1 ps and hold -138.4 ps; the setup repair was stopped with the
+session's runs, so no database was saved::
+
+   Total         16620239       4207368           25.31%             0 /  0 /  0
+   [INFO GRT-0303] Global routing runtime = 01:16:44
+   5_1_before_repair: wns -823.1 ps, tns -30761.1 ps
+   5_1_before_repair: hold wns -138.4 ps, tns -23677.4 ps
+
+The six partition pins are at 318.7 to 320.1 ps (slow) by routed estimate. The worst paths run from the
+merge's broadcast registers (``u_merge.mg_data``, clocked at 812.3 ps) into a partition, whose input is
+checked against the partition's clock pin at 301.0 ps. The top's registers are balanced to the pin plus the
+partition's 400 ps, so a partition view whose input setup arcs do not carry that latency makes every
+spine-to-partition path lose it. The partition's views, as written from its extracted database, must be
+read for that before the top's balance target is changed.

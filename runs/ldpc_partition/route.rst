@@ -158,9 +158,11 @@ Run    Result                                      Cause and fix
        and without parasitics                      touches; the repair now only writes a swap
                                                    list, and a second session applies it to the
                                                    routed database and checks each wire stays
-4      370 cells swapped, every wire kept; setup   passed
-       -287.0 to -161.3 ps, TNS -76.6 to -0.68
-       ns; hold -213.5 ps unchanged
+4      370 cells swapped, every wire kept; setup   the database was saved after extraction,
+       -287.0 to -161.3 ps, TNS -76.6 to -0.68     which drops the router's patches, and
+       ns; sign-off found 32 M2 shapes of the      sign-off found them missing from the GDS;
+       database missing from the GDS               it is now saved first
+5      as run 4, saved before extraction           passed
 =====  ==========================================  ==========================================
 
 A repair with buffering was tried first and stopped in ``RSZ-0074`` (``Failed to build tree from global
@@ -168,7 +170,7 @@ routes``): with overflow left, some nets' guides do not reach every pin, and the
 builds its trees from them. Hold and slew repair need new cells, and with them incremental global and
 detailed routing, which is not scripted yet.
 
-The worst path left after run 4 is ``u_phase2_front.x1_slot[2]`` to ``old_message[3]`` of group 22,
+The worst path left after run 5 is ``u_phase2_front.x1_slot[2]`` to ``old_message[3]`` of group 22,
 launched 252 ps late by the clock tree (627.7 against 375.8 ps) over a 46 fF wire with a 600 ps slew at
 the flop::
 

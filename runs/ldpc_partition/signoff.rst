@@ -1,0 +1,48 @@
+Sign-off of ldpc_partition
+==========================
+
+``signoff run signoff/ldpc_partition.toml --record`` was run on the routed partition after ECO run 5
+(commit ``a54ea6a``), 8 jobs. It judges the GDS, the final database and netlist, and the extracted
+parasitics at SS, TT and FF in the func and shift modes. Its verdict is SIGNOFF OPEN: every check that
+fails is on the pending list with its figure.
+
+=====  ==========================================  ==========================================
+Run    Result                                      Cause and fix
+=====  ==========================================  ==========================================
+1      before the ECO: setup -287.0 ps; gatesim    gatesim: the top's assertions checked before
+       stopped in the first cycle of every run;    any reset; they now wait for a reset of four
+       mutants 20 of 30                            edges (commit ``ca6aa7e``)
+2      after ECO run 3: 825 nets open and without  the ECO's incremental routing had removed
+       parasitics; stopped                         their wires (ECO run 4)
+3      after ECO run 4: 32 M2 shapes of the        the ECO database was saved after extraction;
+       database missing from the GDS; stopped      it is now saved first (ECO run 5)
+4      after ECO run 5: see below                  recorded in runs/signoff.csv
+=====  ==========================================  ==========================================
+
+Run 4 passes lock, design, bench, coverage, gatesim, structure, equiv, rtl, crossings, placement, grid,
+macros, power, drc, lvs, corners, parasitics, sdc, constrained and exceptions. The kit has no antenna rules, so antenna is not applicable.
+Open, each on the pending list:
+
+==========  ====================================================================================
+Check       Result
+==========  ====================================================================================
+size        100,370 cells without buffers and ties against 72,000
+mutants     20 of 30 caught (66.7% against 85%); the control set passes
+slack       setup -161.3 ps at SS (12 endpoints), -12.2 ps at TT; hold -204.7 ps (SS), -207.9 ps
+            (TT), -213.5 ps (FF) on scan inputs in both modes
+electrical  1,412 scan inputs over the 320 ps slew limit at SS, 12 flop outputs over 46 fF
+ir          0.78% on VDD and 0.69% on VSS against 0.6%
+clocks      port registers up to 117 ps from their mean (51 of 2,138 over 50 ps at SS); two clock
+            pins at 130 ps slew at TT against 60 ps
+routing     6 M4 spacing violations between an SRAM's rdata[0] wire and the neighbouring SRAM
+==========  ====================================================================================
+
+The slack and electrical misses share a cause. The partition's tree spreads its flops from 183 to 646 ps,
+and the scan chains were restitched in falling order of clock arrival to spare hold pads, which lengthened
+the shift wires that the weakest flop output (SDFHx1's QN) drives. The ECO can swap threshold voltages
+without touching a wire, but hold pads and slew buffers are new cells that need incremental global and
+detailed routing, which the flow does not script yet.
+
+The ``note:`` lines of the run say what was estimated: the SRAMs are black boxes with typical timing only,
+their power is what their Liberty states, DRC ran on a sample of the die's windows, and LVS traced the
+GDS's metal to the cells' pins, since the kit has no LVS deck.
