@@ -10,14 +10,15 @@ include flow/partition.mk
 -include flow/sta_checks.mk
 
 # Continuous integration
+# Coverage runs at both levels from RTL freeze on.
 # The top's synthesized netlist comes from the top flow.
 TOP_SYNTH_NETLIST ?= build/ldpc_decoder/1_synth.v
 SIGNOFF_OUT := build/signoff
 
 ci:
 	python3 -m pytest -q tests/test_model.py
-	$(SIGNOFF) run signoff/ldpc_partition.toml --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/ldpc_partition.bench
-	$(SIGNOFF) run signoff/ldpc_decoder.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ldpc_decoder.bench
+	$(SIGNOFF) run signoff/ldpc_partition.toml --only lock,design,bench,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/ldpc_partition.bench
+	$(SIGNOFF) run signoff/ldpc_decoder.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ldpc_decoder.bench
 	$(MAKE) partition-global-place
 	$(SIGNOFF) run signoff/ldpc_partition.toml --early $(PARTITION_BUILD)/3_1_global_place.odb -j $(THREADS) \
 		--out $(SIGNOFF_OUT)/ldpc_partition.early

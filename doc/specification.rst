@@ -436,10 +436,10 @@ partition cells, synthesized            106,403 (23,118 flops), 14,318 um2
 partition standard cells after scan     15,998 um2
 partition macros                        13,883 um2 (8 x 33.25 x 46.8, 3 x 16.72 x 21.6, 8.36 x 42)
 partition utilization                   52% counting macros
-partition outline                       267.408 x 222.480 um (width = height + 45 um)
+partition outline                       268.272 x 222.480 um (width = height + 45 um, as routed)
 top cells, synthesized                  67,957 (12,931 flops); the merge is 47,128
 spine height                            99.63 um (90 um needed, grown to reach 1.5:1)
-die                                     832.032 x 554.850 um, 0.46 mm2
+die                                     834.624 x 556.470 um (1.4998:1), 0.464 mm2
 ======================================  ============================================
 
 The spine's busiest cut, between two partition columns, carries about 2,230 wires: 768 pair-merged
@@ -449,6 +449,16 @@ straps and pin access, so the cut needs 74 um, and a 20% reserve for local nets 
 
 The width rule follows from the ratio: with partition width ``W`` and height ``H``, the die is
 ``3W + 2 x 10 + 2 x 5`` wide and ``2H + 90 + 2 x 10 + 2 x 5`` tall, and 1.5:1 gives ``W = H + 45`` um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``ca6aa7e``, with the partition outline and the die above. Coverage then
+reached 99.5% of lines and 99.3% of branches at the top, and every coverage item of the partition. A later
+RTL change needs a reason from a report, a review finding or a failing test, and the commit gives it.
+Two findings may call for one. The partition's assertions check before any reset has been seen, so a
+whole-RTL run from random starts stops at the layer control's assertion, and the merged and stored check
+messages keep 6-bit magnitude fields although messages saturate at 31.
 
 Merge round trip
 ~~~~~~~~~~~~~~~~

@@ -70,12 +70,17 @@ if {$trunk_nets == 0 || [llength $faults]} {
   error "global_route: [llength $faults] trunk guides off the clock layers in $trunk_nets trunk nets"
 }
 
-# Repair setup with routed parasitics
-# Hold is repaired at the clock tree stage only.
+# Repair slew, capacitance and setup with routed parasitics
+# The spine's nets into the partitions run round the partitions' obstructions, so the routed wires are longer
+# than the placement estimate that the clock tree stage buffered for: global route 2 found a 600 um net into
+# two partitions at 4 ns of slew. Slew and capacitance are repaired first. Hold is repaired at the clock tree
+# stage only.
 estimate_parasitics -global_routing
 report_slack 5_1_before_repair
 report_hold 5_1_before_repair
 report_balance 5_1_before_repair $::env(PARTITION_CLOCK_LATENCY_PS) $::env(PARTITION_CLOCK_LATENCY_FAST_PS)
+repair_design
+report_slack 5_1_after_design_repair
 repair_timing -setup -repair_tns 100
 
 # Legalize and route the changes

@@ -24,7 +24,8 @@ run, whose verdict is SIGNOFF OPEN: 20 checks pass and mutants, size, routing, i
 electrical stay open (runs/ldpc_partition/signoff.rst). The top has been taken through its clock tree on those
 views. Its global route on them ended without overflow after 1 hour 17 minutes, but read -823.1 ps of setup
 into the partitions' inputs and was stopped in repair, so the top has no routed database, GDS or sign-off
-run. Figures name their run in runs/ (see
+run. The RTL is frozen at commit `ca6aa7e` (*Gavle-LDPC specification*, "RTL freeze"), and `make ci` runs coverage at
+both levels from then on. Figures name their run in runs/ (see
 runs/runs.rst). Partition figures come from the flow of commit `a54ea6a` on the RTL of commit `2930111`,
 with the top's RTL of commit `ca6aa7e` around it in simulation; the top's from the flow of commit `bbe6614`
 on the RTL of commit `4920876` (commit `ca6aa7e` after it changes assertions only).
@@ -41,7 +42,7 @@ on the RTL of commit `4920876` (commit `ca6aa7e` after it changes assertions onl
 | SLVT at most 32% of instances | clock buffers, SRAM clock pads and 370 ECO swaps | partition ECO 4 | met |
 | LLR input 450 ps, decision output 550 ps, ring 8 ns | constrained; `dec_ready` into the decision register misses by 64.6 ps after the top's clock tree | top clock tree 5 | open |
 | static IR at most 3% at 1.25 x virus load (1.8% top, 0.6% partition) | partition 0.78% on VDD and 0.69% on VSS against 0.6%, fed over its M6 pins; top not routed | partition sign-off run | open |
-| partition utilization 52% at RTL freeze | 52.06% counting macros at the floorplan | partition floorplan | met (RTL not frozen) |
+| partition utilization 52% at RTL freeze | 52.06% counting macros at the floorplan; outline 268.272 x 222.480 um | partition floorplan | met |
 | die 1.5:1, channels at most 10 um | 834.624 x 556.470 um (1.4998) on the routed partition's outline | top clock tree 5 | met |
 | memory BIST on all 72 SRAMs in the final netlist | passes at RTL (bench run `test=bist`) and on the partition's final netlist inside the top RTL | partition sign-off run | open at the top |
 | partition size (limits: 48,000 cells, 1.5 x allowed) | 106,506 cells at synthesis (100,370 without buffers and ties) | partition sign-off run | open: over the limit |
@@ -83,7 +84,7 @@ Verilog, KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls, about 30 minutes on 8 threads): model tests, `signoff run --only lock,design,bench` at both levels with mutants at the top, the partition flow through global placement, `signoff run --early` at both levels, and the floorplan and scan checks |
+| `make ci` | the test command (what `.ci/run` calls, about 30 minutes on 8 threads): model tests, `signoff run --only lock,design,bench,coverage` at both levels with mutants at the top, the partition flow through global placement, `signoff run --early` at both levels, and the floorplan and scan checks |
 | `make partition-place` | synthesis, scan, floorplan, power grid and placement of `ldpc_partition` |
 | `make partition-gds partition-views` | clock tree, routing, ECO, fill, extraction, GDS and the hand-off views (LEF, Liberty per corner) of `ldpc_partition`; detailed routing needs about 48 GB |
 | `make top-place` | synthesis, floorplan and placement of `ldpc_decoder`, on the partition's provisional view |
