@@ -71,7 +71,9 @@
   "instance": "dut.u_partition_0",
   "plusargs": [
    "+test=workload",
-   "+test=bist"
+   "+test=bist",
+   "+test=limits",
+   "+test=core_reset"
   ],
   "timescale": "1ns/1ps"
  },

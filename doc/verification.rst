@@ -303,25 +303,76 @@ What the bench does not cover
   passes on the RTL and reports 379 errors without the wait.
 
 
+Partition testbench
+-------------------
+
+``tests/partition/ldpc_partition_tb.sv`` drives one ``ldpc_partition`` (``part_id`` 2) at its pins and checks it
+against a model of the algorithm (specification, *Algorithm and quantization*) and of the partition's timing
+rules (specification, *Partition interface*). The bench plays the top. It sends each look-ahead 12 to 16
+cycles ahead of its start, starts layers 20 + 3n cycles apart, and sends every merged beat 5 cycles after
+the partial minimum that it answers. Each row is merged with one random contender that stands for the other
+five partitions, so that the partition wins about half of the rows and stores index 7 in the rest. Every
+``pm_``, ``sy_``, ``hz_la_`` and ``hz_wr_`` beat is expected in its exact cycle, and every column is unloaded
+and compared after a load and after each decode. The bench reads nothing inside the partition, so it also
+runs on the flattened netlist of the sign-off mutation check.
+
+Besides the beats, the bench checks the rules below in every run.
+
+================  ===================================================================================
+Check             Rule
+================  ===================================================================================
+reset window      from 3 samples after ``core_rst`` rises until the first request after it falls, every
+                  valid output, ``hz_busy`` and ``bist_done`` are 0
+busy              ``hz_busy`` is 1 from 2 cycles after a ``seq_start`` until the last column write of the
+                  started layers is reported on ``hz_wr_valid``
+BIST              ``bist_done`` rises no earlier than 2,560 cycles after the start, since March C- makes
+                  ten accesses to each of the 256 schedule words, and every fail bit is 0
+schedule          an entry reads back whole 4 cycles after its read, with no ``cfg_rvalid`` before that
+================  ===================================================================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - Drives
+   * - ``decode``
+     - BIST, the schedule written and read back, a load, a first iteration, a second iteration with two
+       speculative layers that are kept, a third with two that are cancelled, and a fourth iteration. The
+       partial minima of the fourth iteration show that the cancelled layers left no posterior, message or
+       edge sign behind.
+   * - ``any_merge``
+     - as ``decode``, with every field of every merged beat (R1, R2, winner and parity) drawn at random over
+       its full width. The decoder caps messages at 31, but the fields hold 6 bits, and the partition must
+       store and use any value that they carry. The run also reaches the posterior clamp and the ``abs(Q)``
+       clamp.
+   * - ``reset``
+     - core resets of 16 cycles in a decode (eight layers started, column writes outstanding), in a BIST
+       and after half a load, each followed by a load, a decode and an unload
+
+``tests/partition/run.sh`` lints the partition, builds the bench under ``build/partition_tb`` and runs the
+three runs. Each run takes less than 0.1 s. The sign-off configuration of the partition lists the bench as
+an extra bench, so its runs count for coverage and mutants there.
+
 Coverage
 --------
 
 The sign-off coverage check counts the lines and branches of the RTL that the runs reach, and needs 90% of
 each. At the top every run counts, and the six partitions count as one module. The partition is measured in
-``u_partition_0`` of the top bench, over the runs that the partition's design description lists:
-``workload`` and ``bist``.
+``u_partition_0`` of the top bench, over the runs that the partition's design description lists
+(``workload``, ``bist``, ``limits`` and ``core_reset``), together with the three runs of the partition
+testbench.
 
-=========  ======================  ======================  ==================
-Level      Runs                    Lines                   Branches
-=========  ======================  ======================  ==================
-top        all eleven              99.4% (1,384 of 1,392)  99.2% (627 of 632)
-partition  ``workload``, ``bist``  98.6% (584 of 592)      97.7% (251 of 257)
-=========  ======================  ======================  ==================
+=========  ===========================================  ======================  ==================
+Level      Runs                                         Lines                   Branches
+=========  ===========================================  ======================  ==================
+top        all eleven                                   99.4% (1,384 of 1,392)  99.2% (627 of 632)
+partition  four of the top bench, three of its own      99.1% (626 of 632)      98.9% (272 of 275)
+=========  ===========================================  ======================  ==================
 
 The top's figures were measured with the sequencer's hold corrected (see *Known misses*), since the
-coverage check stops at a failing run. Before the ``bist`` run was listed for the partition, it reached
-93.6% of its lines and 86.3% of its branches, with no BIST, no speculative layer and no BIST multiplexer
-path.
+coverage check stops at a failing run. With ``workload`` and ``bist`` alone, the partition reached 98.6% of
+its lines and 97.7% of its branches, and missed the posterior and ``abs(Q)`` clamps as well.
 
 The points that no run reaches are listed below.
 
@@ -341,10 +392,6 @@ The points that no run reaches are listed below.
        completes. In IDLE, ``command_waiting`` therefore implies a pending bit.
    * - the ``default`` item of the state case of ``ldpc_config_executor``
      - Unreachable. The state register resets to LOAD and only ever loads one of the eleven named states.
-   * - at the partition level only, the posterior clamp of ``ldpc_column_update`` and the ``abs(Q)`` clamp of
-       ``ldpc_min_accumulate``
-     - With the default schedule a posterior stays within -125 to 124 and ``abs(Q)`` within 94. The
-       ``heavy_column`` case reaches both clamps in the ``hazard`` run, which the partition does not list.
 
 Known misses
 ------------
@@ -360,9 +407,9 @@ codewords are bit-exact, and the hazard figures become 4,428 stall cycles and 91
 Surviving mutants
 -----------------
 
-The sign-off mutation run on ``ldpc_decoder`` leaves three survivors: 18, 101 and 109. None of them changes
-anything that can be seen at the ports or in the ring registers with fault-free memories, so no check is
-written for them. The table also gives three mutants that the runs now catch, each through a result that the
+The sign-off mutation run on ``ldpc_decoder`` catches 29 of 30 drawn mutants and 18 of 20 control mutants,
+and leaves three survivors: 18, 101 and 108. None of them changes anything that can be seen at the ports or
+in the ring registers with fault-free memories, so no check is written for them. The table also gives three mutants that the runs now catch, each through a result that the
 interface specification defines. The numbers are those of the sign-off mutant list.
 
 .. list-table::
@@ -395,7 +442,7 @@ interface specification defines. The numbers are those of the sign-off mutant li
      - the BIST result register of the executor is never loaded
      - Not caught. The fail bits in the BIST capture stay at their reset value 0, which is also the result
        of every BIST on fault-free SRAMs.
-   * - 109
+   * - 108
      - the syndrome beat valid of partition 0 is not cleared by a core reset
      - Not caught. A decode cut by the reset can leave one beat valid in the first cycle of the partition's
        reset, which reaches the top's syndrome unit while the top is still in reset, one cycle ahead of the
@@ -406,6 +453,79 @@ cannot plant such a fault. The sign-off design check rejects every reference fro
 design, and the mutation runs simulate a flattened netlist, in which the instance paths of the SRAM models
 do not exist, so a bench with such references does not build there. Catching them needs a fault input that
 the bench can set without naming instances inside the design.
+
+The sign-off mutation run on ``ldpc_partition`` places its mutants in ``u_partition_0`` of the top bench and
+in the partition testbench. It catches 26 of the 30 drawn mutants (the bar is 26) and 17 of the 20 control
+mutants (the bar is 14). The table gives every mutant that survived the runs ``workload`` and ``bist`` alone,
+with the run that now catches it or the reason why none can.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Check, or why none can catch it
+   * - 0, 11
+     - bit 6 of lane 14 in the phase-1 low rotator takes lane 16 as well (0); bit 1 of one message-store
+       write select never loads (11)
+     - Caught in ``limits``. With early termination off, the decode stops after four iterations, before
+       the decoder has corrected the damaged messages, so the decisions differ. ``noise`` and ``hazard``
+       catch both as well.
+   * - 25
+     - the first stage valid of the phase-1 front resets to 1
+     - Caught in ``core_reset``, where the stray token gives a partial minimum outside the merge's beat
+       window and the merge's assertion fires, and in every run of the partition testbench, where
+       ``hz_busy`` rises after the reset with no request.
+   * - 6
+     - ``cfg_rvalid`` resets to 1
+     - Caught in every run of the partition testbench (reset window). The top ignores the partition's
+       read data while it is in reset.
+   * - 20, 98 (control)
+     - the write queue's busy flag misses entry 2 (20), or is always 0 (98)
+     - Caught in every run of the partition testbench (busy). An iteration makes 126 writes, so its last
+       write sits in entry 2 and is reported after ``hz_busy`` has fallen. The top cannot see either,
+       because all six partitions decode the same layers and the other five hold the busy up.
+   * - 3
+     - one bit of the phase-1 message select of lane group 1 takes word 0 in the wrong groups; the bit is
+       R2 bit 5 of lane 11
+     - Caught in ``any_merge``. In the decoder a message never exceeds 31, so the bit is always 0.
+   * - 96 (control)
+     - the speculation hold flag of the layer control is always 0
+     - Caught in ``decode`` and ``any_merge``. The messages of the speculative layers are written before the
+       resolve, the cancel leaves them changed, and the partial minima of the fourth iteration differ. In the
+       decoder a cancel ends the codeword and the next one starts with a first iteration, so nothing shows.
+   * - 7
+     - the clock gate of the update stage's syndrome chain is not opened by the reset
+     - Not caught. ``sy_flip`` then keeps its last value through a reset until the next update. It is read
+       only with ``sy_valid``, and the chain's other registers restart at slot 0.
+   * - 24
+     - the running parity of lane 33 in the partial-minimum chain is inverted at every slot
+     - Not caught. After the six slots of a row the inversions cancel, so ``pm_data`` differs only in cycles
+       without ``pm_valid``.
+   * - 15, 16
+     - bit 95 of a posterior macro's read register toggles while the macro is disabled (15); the schedule
+       macro's read register loads in every cycle (16)
+     - Not caught. Read data is taken only in the cycle after a read, which loads the register in both
+       cases.
+   * - 97 (control)
+     - the BIST's finishing flag has no reset
+     - Not caught. A reset of three cycles or more clears the flag through the idle branch before
+       ``bist_done`` can rise, and the top gives the partition at least 16.
+   * - 106 (control)
+     - the BIST's write enable ignores whether the element writes
+     - Not caught, and no run can. Only the last element has no write, and it reads with its
+       read-then-write flag at 0, so the write enable is 0 with or without the mutant.
+   * - 107 (control)
+     - the write queue's speculation hold reads the flag of entry 0 when the head is entry 2
+     - Not caught. The hold matters only while speculative layers wait for their resolve, and the timing
+       rules put the resolve before the first speculative write. A normal write held there is only
+       delayed, and the specification gives no cycle for a write beyond its order and the bound
+       ``A + 7``.
+
+Note that a release counts the design's own bench alone, which catches 23 of 30 and 15 of 20 (76.7% and
+75%). Mutants 3, 6, 20, 96 and 98 show only at the partition's pins, so the partition misses the release bar
+for as long as its design description names the top bench.
 
 Own checks
 ----------

@@ -39,3 +39,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops and stitched into chains after synthesis"
+
+# The partition's own bench, at its pins: reset windows, hz_busy and merged beats of any value
+[[extra_bench]]
+top = "ldpc_partition_tb"
+files = ["tests/partition/ldpc_partition_tb.sv"]
+plusargs = ["+test=decode", "+test=any_merge", "+test=reset"]
+timescale = "1ns/1ps"

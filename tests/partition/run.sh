@@ -22,6 +22,8 @@ verilator --binary --timing -j 4 --assert --timescale 1ns/1ps -Wno-fatal -Wno-li
   tests/partition/ICGx1_ASAP7_75t_R.sv tests/partition/ldpc_partition_tb.sv >"$build/build.log" 2>&1 ||
   { tail -20 "$build/build.log"; echo "FAIL: build"; exit 1; }
 
-echo "run: ldpc_partition_tb"
-"$build/tb" | tee "$build/run.log"
-tail -n 5 "$build/run.log" | grep -q "^BENCH PASS" || { echo "FAIL: bench"; exit 1; }
+for test in decode any_merge reset; do
+  echo "run: ldpc_partition_tb +test=$test"
+  "$build/tb" +test=$test | tee "$build/$test.log"
+  tail -n 5 "$build/$test.log" | grep -q "^BENCH PASS" || { echo "FAIL: bench, $test"; exit 1; }
+done

@@ -35,7 +35,7 @@ on the RTL of commit `4920876` (commit `ca6aa7e` after it changes assertions onl
 | iteration at most 420 cycles | 420 cycles (workload, 30 iterations, early termination off) | `signoff --only bench`, run `test=workload` | met |
 | decisions bit-exact with the reference model | 15 of 15 bench runs pass at the top, 5 of 5 items at the partition | partition sign-off run, top `--only bench` | met |
 | coverage at least 90% of lines and branches | top 99.5% lines, 99.3% branches; partition 3 of 3 items | partition sign-off run, top `--only coverage` | met |
-| mutants at their bars | top passes; partition 20 of 30 caught (66.7% against 85%) | partition sign-off run, top `--only mutants` | open at the partition |
+| mutants at their bars | top 29 of 30 and 18 of 20 control; partition 26 of 30 and 17 of 20 control, with its own testbench as an extra bench (23 of 30 and 15 of 20 with the design's bench alone, which is all a release counts) | `--only mutants` at both levels after the partition testbench's rewrite | met outside a release |
 | gate-level runs from random starts | partition 16 of 16 runs pass on the synthesized and final netlists inside the top's RTL (after the top's assertions wait for a reset) | partition sign-off run | met at the partition |
 | setup and hold in both modes at SS, TT and FF | partition setup -161.3 ps at SS (12 endpoints), -12.2 ps at TT, met at FF; hold -204.7 to -213.5 ps on scan inputs, in both modes; top after its clock tree: setup -140.4 ps (scan inputs in the flow mode), hold -99.2 ps | partition sign-off run, top clock tree 5 | open |
 | clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition flops 183 to 646 ps after routing; top trunk 417 to 419 ps to the six partition pins (265 ps budget), top registers within 9 ps of the partition flops' mean | partition final, top clock tree 5 | open |
@@ -60,8 +60,9 @@ Open items, each also in signoff/pending:
   neighbouring SRAM's edge, and its global route leaves 705 one-track overflows over the posterior SRAMs.
   Detailed routing needs about 48 GB at its peak, so it runs with a 48 GB swap file beside the machine's
   47 GB.
-- The partition's bench catches 20 of 30 mutants; the survivors are data-path selects and BIST and write
-  queue control terms.
+- The partition's mutants bar is met only with its own testbench (tests/partition) as an extra bench. A release
+  counts the design's bench alone, the top testbench around partition 0, which catches 23 of 30; five of the
+  mutants it misses show only at the partition's pins.
 - The partition's assertions, like the top's before commit `ca6aa7e`, check before any reset has been
   seen, so a whole-RTL run from random starts stops at its layer control's assertion.
 - The top has no routed database, GDS or sign-off run. Its global route on the partition's routed views
