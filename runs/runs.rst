@@ -219,3 +219,13 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - not routed
      - not read
      - ldpc_decoder/global_route.rst
+   * - global route 3
+     - ldpc_decoder
+     - global route, slew repair, setup repair
+     - -303.2
+     - -4,952
+     - -138.4
+     - 0
+     - in detailed route 1
+     - not read
+     - ldpc_decoder/global_route.rst

@@ -95,4 +95,48 @@ merge's broadcast registers (``u_merge.mg_data``, clocked at 812.3 ps) into a pa
 checked against the partition's clock pin at 301.0 ps. The top's registers are balanced to the pin plus the
 partition's 400 ps, so a partition view whose input setup arcs do not carry that latency makes every
 spine-to-partition path lose it. The partition's views, as written from its extracted database, must be
-read for that before the top's balance target is changed.
+read for that before the top's balance target is changed. Run 3 showed that they need not be.
+
+Run 3
+-----
+
+Run 3 (flow of commit ``259629e``) routed the same clock tree database, repaired slew and capacitance on
+the routed parasitics before setup, and went on to the detailed route. The router repeated run 2 exactly
+(1 hour 18 minutes, no overflow).
+
+The partition views' input setup arcs (208 to 227 ps at the clock pin) were not the cause. The slack was
+lost in the spine's wires into the partitions, which the router laid largely on M2 to M4 although M7 stood
+almost empty (0.7% used)::
+
+   net into u_partition_0/3 mg_data[532]: driver at x 445.5 um, pins at x 212.2 um
+      guides M2 22.8, M3 2.9, M4 152.8, M5 103.2, M6 66.1 um; 123 fF, 4,044 ps slew, 1,352 ps
+   net into u_partition_2/5 ld_data[247]: driver at x 317.4 um, pins at x 595.2 um
+      guides M2 307.8, M3 165.3, M4 69.5, M5 73.0, M6 15.4 um; 85 fF, 1,922 ps slew, 638 ps
+
+Both drivers stand a whole partition column away from the pins that they feed, because the load and merge
+registers are placed toward the spine's centre. Slew repair found 376 nets and buffered them, but each
+new net is judged on its placement estimate, so the worst paths kept their routed delay until setup
+repair reached them:
+
+==========================  ===============  ===============
+Figure                      Before repair    After repair
+==========================  ===============  ===============
+setup WNS (slow)            -823.1 ps        -303.2 ps
+setup TNS                   -30,761 ps       -4,952 ps
+violating endpoints         457              181
+hold WNS (slow, fast)       -138.4 ps        -138.4 ps
+==========================  ===============  ===============
+
+The repair took 45 minutes. What is left are the load bus into partitions 2 and 5 (-303.2 ps), scan
+inputs into the partitions (-111.7 ps), the partition resets (-90.6 ps) and ``dec_ready`` into the
+decision status register (-74.4 ps).
+
+Not yet tried
+~~~~~~~~~~~~~
+
+Three changes follow from this run and wait for the next one from the placement. Repeaters on every net
+longer than about 150 um (``repair_design -max_wire_length``) would stop the long nets from being judged on
+their estimate. Timing-critical nets given priority in the router's layer assignment
+(``global_route -critical_nets_percentage``) would lift the spine-to-partition nets to M6 and M7. The load
+and broadcast registers of each column belong under that column, which a placement region or per-column
+register copies would give.
