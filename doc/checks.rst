@@ -201,3 +201,108 @@ The checks read what the layout tools wrote, and some of what they read is taken
   same workload, which the check does not compare.
 * The per-rail figure names of the sign-off's report have not yet been seen in a report, since no level has
   had an ``ir`` run. If neither spelling is found, the check fails and lists the names it found.
+
+
+Memory BIST on the final netlists
+---------------------------------
+
+``make gate-bist`` runs the bench's ``bist`` run (``+test=bist``) on the final netlists of both levels
+together: the top's ``6_final.v``, with the partition's ``6_final.v`` in each of ``u_partition_0`` to
+``u_partition_5``, the fakeram models of ``rtl/macros/`` and the kit's cell models. ``scripts/gate_bist_sim.py``
+builds the simulation with Verilator 5 (``--binary --timing``) in ``build/sim/gate_bist/`` and runs it twice,
+first with fault-free SRAM models and then with stuck-at faults. The bench starts two BIST runs, one from
+idle and one that waits for a codeword, so each simulation covers both.
+
+An observer sits beside the bench. It follows the register ring at the bench's ring pins, with the node-select
+register, bypass bits and node widths of the interface specification, and decodes every capture of the BIST
+node from ``ring_so``. The bench reads that node too but reports only whether all 72 fail bits are 0, so the
+check decodes the bits on its own. Fail bit ``2 + 12p + m`` belongs to SRAM ``m`` of partition ``p``, numbered
+as in the specification's *Partition interface* (posterior 0 to 4, check message 0 to 2, edge sign 0 to 2,
+schedule). The observer also counts the accesses at each macro's pins between the partition's ``bist_start``
+and ``bist_done`` pins. The check passes only when every line below holds.
+
+=====================  ==================================================================================
+Item                   Pass condition
+=====================  ==================================================================================
+bench verdict          ``BENCH PASS`` with fault-free SRAMs
+BIST runs              every partition starts and ends both runs
+SRAM accesses          in each run, every word of each of the 72 SRAMs is read 5 times and written 5 times
+                       (March C-), in both simulations
+fault-free result      every ring capture of the BIST node with done 1 and running 0 shows all 72 fail
+                       bits at 0, with at least one such capture after each run
+result with faults     after run 1 all 72 fail bits are set, after run 2 exactly the 36 of the SRAMs
+                       with ``p + m`` odd
+bench with faults      the bench ends with a verdict and every error that it reports is a BIST result
+=====================  ==================================================================================
+
+In the fault simulation the observer forces bit 0 of an SRAM's read data to 0 from its partition's
+``bist_start`` until its ``bist_done``. The fault is removed before the schedule loader and the codewords run,
+so that every codeword still decodes bit-exact and only the BIST results differ. Run 1 faults all 72 SRAMs and
+shows that each fail bit is driven. Run 2 faults the SRAMs with ``p + m`` odd, a checkerboard over partitions
+and SRAM numbers, so a fail bit that is tied off, or swapped with a neighbouring SRAM's, shows as a miss.
+
+Verilator reads no UDP tables, so the script writes behavioural models of the kit's scan flops, flops and
+clock gates (``SDFH``, ``SDFL``, ``DFFHQN``, ``DFFLQN`` and ``ICG``) and fails on any other sequential cell.
+Every combinational cell uses the kit's own model, and the L and SL flavours map onto the RVT model. Taps,
+fillers and decaps have no pins and are left out of the simulation copies of the netlists. The simulation is
+two-state and has no delays, so it checks function only.
+
+The check fails when Verilator 5 is missing, a netlist or file is missing, the top does not hold the six
+partitions, a partition lacks one of its 12 SRAMs, a cell has no model, the build fails, a simulation ends
+without a verdict, the build runs past 2 hours or a simulation past 30 minutes. It prints each step, a line
+every 10 us of simulated time, each BIST start, end and capture, and a line a minute while it builds. Each
+simulation's whole log is in ``clean.log`` and ``faults.log``, and ``srams.tsv`` gives the result of every
+SRAM in each run of both simulations.
+
+==========================  =======================================  ========================================
+Variable                    Default                                  Meaning
+==========================  =======================================  ========================================
+``NETLIST``                 ``build/ldpc_decoder/6_final.v``         the top's netlist, or a database
+``PARTITION_NETLIST``       ``build/ldpc_partition/6_final.v``       the partition's netlist, or a database
+``GATE_BIST_THREADS``       4                                        compile jobs of the build
+==========================  =======================================  ========================================
+
+A database (``.odb``) is written out as a netlist with ``openroad`` first. For a quick reference on the RTL,
+run ``python3 scripts/gate_bist_sim.py --rtl --work build/sim/gate_bist_rtl``, which takes about 80 s.
+
+Results
+~~~~~~~
+
+The runs used Verilator 5.046 with 4 compile jobs and one thread for each simulation. The bench's ``bist``
+run simulates 22,083 core cycles (22.1 us). The build takes about 14 minutes and 9 GB, of which Verilator
+itself takes 7.5 minutes, mostly on one thread, and the C++ compiler 6 minutes. Each simulation then takes
+less than 10 s.
+
+==============================================  =====  =====  ======  ===============================================
+Netlists                                        Build  Clean  Faults  Result
+==============================================  =====  =====  ======  ===============================================
+top written from ``5_1_global_route.odb``,      833 s  6 s    5 s     pass, 72 of 72 SRAMs
+partition ``6_final.v``
+the same, with the partition's fail bit 3       741 s  5 s    4 s     fail. ``BENCH PASS`` with fault-free SRAMs,
+tied to 0 in a copy of its netlist                                    but fail bit 3 stays clear in all six
+                                                                      partitions in run 1 and in partitions 0, 2
+                                                                      and 4 in run 2, so 6 of 72 SRAMs miss
+==============================================  =====  =====  ======  ===============================================
+
+The top's final netlist was still being routed during these runs, so a netlist written from the top's
+``5_1_global_route.odb`` stood in for it. The second row shows the check failing on a bad netlist that the bench alone passes.
+
+Note that ``/usr/bin/verilator`` (5.032) stops with an internal error on the bench, so the Verilator that
+comes first on your ``PATH`` must be a later one.
+
+Limits
+~~~~~~
+
+* The simulation has no delays and two states. Timing is the sign-off's, and an X from a flop that no reset
+  reaches shows as 0.
+* The behavioural flops and clock gates are written from the kit's function tables, and only their pins are
+  compared with the kit's models.
+* The fault is one stuck-at-0 on one data bit per SRAM, which any March test finds. A fault in the BIST
+  controller's data background or address order, or a swap of two fail bits that are faulty in the same
+  runs, would not show.
+* The access count checks five reads and five writes of every word, not their order or data.
+* The observer follows the ring's reset from the pin and ignores ring operations for 3 cycles after it
+  rises. The ``bist`` run resets the ring only at the start.
+* A partition's number is taken from its instance name (``u_partition_N``), and an SRAM's from its
+  wrapper's name in the partition's netlist.
+

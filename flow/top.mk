@@ -172,6 +172,15 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/klayout.lyt
 		-rd in_files="$(GDS_FILES) $(TOP_PARTITION_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$< -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/6_gds.log
 
+# Layout picture from the GDS, metal layers M1 to M7
+TOP_METAL_LAYERS := 19/0,20/0,30/0,40/0,50/0,60/0,70/0
+
+.PHONY: top-picture
+top-picture: $(TOP_BUILD)/6_final.png
+
+$(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --png $@ --show $(TOP_METAL_LAYERS)
+
 # Bump list and sign-off feed points, rewritten after an outline change
 # The floorplan stage writes die.txt before it reads the bump list, so this works after a failed floorplan too.
 top-bumps:

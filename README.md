@@ -91,6 +91,7 @@ Verilog, KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 | `make top-place` | synthesis, floorplan and placement of `ldpc_decoder`, on the partition's provisional view |
 | `make signoff` | every level to its last stage, `signoff run` at both levels and the project's own checks; it fails while any of them fails |
 | `make scan-sim-partition`, `make scan-sim-top` | scan shift through every chain of a netlist (doc/verification.rst, "Own checks") |
+| `make gate-bist` | memory BIST through the bench on the top's and the partition's final netlists in Verilator, fault-free and with faulty SRAM models (about 15 minutes, 9 GB) |
 | `make four-state` | four-state reset simulation of both levels in Icarus |
 | `make flat-timing`, `make clock-insertion LEVEL=...`, `make slvt-share`, `make ir-combined` | flat timing, insertion and skew, SLVT share and utilization, combined IR (doc/checks.rst) |
 | `python3 tests/gen_cases.py` | regenerates the test cases in tests/cases/ from the reference model |
