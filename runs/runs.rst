@@ -226,6 +226,16 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - -4,952
      - -138.4
      - 0
-     - in detailed route 1
+     - see route 1
      - not read
      - ldpc_decoder/global_route.rst
+   * - route 1
+     - ldpc_decoder
+     - detailed route, fill, extraction, GDS
+     - -248.9
+     - -4,391
+     - -142.5
+     - 0
+     - 3
+     - not read
+     - ldpc_decoder/route.rst
