@@ -278,14 +278,16 @@ Netlists                                        Build  Clean  Faults  Result
 ==============================================  =====  =====  ======  ===============================================
 top written from ``5_1_global_route.odb``,      833 s  6 s    5 s     pass, 72 of 72 SRAMs
 partition ``6_final.v``
+top ``6_final.v`` of route 1, partition         791 s  4 s    4 s     pass, 72 of 72 SRAMs (3 compile jobs)
+``6_final.v``
 the same, with the partition's fail bit 3       741 s  5 s    4 s     fail. ``BENCH PASS`` with fault-free SRAMs,
 tied to 0 in a copy of its netlist                                    but fail bit 3 stays clear in all six
                                                                       partitions in run 1 and in partitions 0, 2
                                                                       and 4 in run 2, so 6 of 72 SRAMs miss
 ==============================================  =====  =====  ======  ===============================================
 
-The top's final netlist was still being routed during these runs, so a netlist written from the top's
-``5_1_global_route.odb`` stood in for it. The second row shows the check failing on a bad netlist that the bench alone passes.
+The first runs used a netlist written from the top's ``5_1_global_route.odb``, before the top's final
+netlist existed. The second row shows the check failing on a bad netlist that the bench alone passes.
 
 Note that ``/usr/bin/verilator`` (5.032) stops with an internal error on the bench, so the Verilator that
 comes first on your ``PATH`` must be a later one.

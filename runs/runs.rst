@@ -239,3 +239,13 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - 3
      - not read
      - ldpc_decoder/route.rst
+   * - sign-off 1
+     - ldpc_decoder
+     - whole sign-off run, stopped in DRC
+     - -249.4
+     - not read
+     - -142.5
+     - 0
+     - 3 (flow)
+     - not read
+     - ldpc_decoder/signoff.rst

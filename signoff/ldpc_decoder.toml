@@ -1,2 +1,29 @@
 include = ["signoff/ldpc_decoder.limits.toml", "signoff/ldpc_decoder.flow.toml"]
 design = "designs/ldpc_decoder.json"
+
+# Clock-domain crossings between ring_clk and core_clk
+# Commands and status cross over four-phase handshakes with two-flop synchronizers on both sides, and the
+# words they carry are held stable until acknowledged (specification, "Register ring and schedule loader").
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_control.g_accept[*].u_accept.ack", "u_ring_control.g_accept[*].u_accept.req", "u_ring_control.status_ack", "u_ring_control.status_req", "u_ring_control.status_stale"]
+reason = "request, acknowledge and stale flags of the command and status handshakes"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.stage1"]
+reason = "asynchronous core reset, asserted at once and released through its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_control.sched_held", "u_ring_control.order_held", "u_ring_control.ctrl_held"]
+to = ["u_ring_control.u_executor.sched_command", "u_ring_control.u_executor.order_command", "u_ring_control.u_executor.ctrl_command"]
+reason = "command words held in the ring domain while their request is raised, loaded once the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_control.snapshot"]
+to = ["u_ring_control.mirror"]
+reason = "core status held in the snapshot while the status request is raised, loaded into the mirror once it arrives"

@@ -1,0 +1,60 @@
+Sign-off of ldpc_decoder
+========================
+
+``signoff run signoff/ldpc_decoder.toml --record`` was started on the top's first routed database (route 1,
+flow of commit ``259629e``) with 12 jobs. It judges the GDS with the partition's GDS inside, the final
+database and netlist, and the extracted parasitics at SS, TT and FF in the func and shift modes, with the
+partitions timed by their Liberty views. The run was stopped in its DRC windows at the end of the session, so it has no verdict and wrote
+no report or record. The results below are those that its log printed.
+
+==========  =========  ===================================================================================
+Check       Result     Figure or cause
+==========  =========  ===================================================================================
+lock        pass
+design      pass       14 of 14 items
+bench       pass       15 of 15 runs
+coverage    pass
+mutants     pass       29 of 30 and 18 of 20 control mutants
+equiv       pass       final netlist against synthesis (see below)
+rtl         pass
+structure   pass
+placement   pass
+grid        pass
+macros      pass
+power       pass
+corners     pass
+parasitics  pass
+lvs         pass       metal and vias traced to the cells' pins; the partition is traced to its pins only
+sdc         pass       23 of 23 items
+constrained pass       19 of 19 items
+exceptions  pass
+antenna     n/a        the kit has no antenna rules
+size        open       72,930 cells without buffers and ties against 51,000
+gatesim     open       0 of 22 runs: the partitions, simulated as RTL, stop at their own assertions
+                       (``ldpc_message_store``), which check before any reset from random starts
+slack       open       setup -249.4 ps at SS (109 endpoints), -52.4 ps at TT; hold -142.5 ps at SS,
+                       -130.8 ps at TT, -123.4 ps at FF
+electrical  open       992 pins over the 320 ps slew limit at SS (worst 921 ps), one output over its
+                       capacitance limit
+clocks      open       318 clock pins over the 60 ps slew limit at TT (worst 256 ps)
+ir          open       6.32% on VDD and 5.53% on VSS against 1.8%, at the east partitions
+crossings   open       425 crossings without a ``[[crossing]]`` entry
+routing     not read   12 of its 13 tiles had reported when the run was stopped; the flow's route leaves 3
+                       violations on one trunk net
+drc         not read   240 or more windows checked when the run was stopped, no result printed
+==========  =========  ===================================================================================
+
+Checks marked pass also failed once each in this run, because the pending list still held their rows from
+before the top was routed. Those rows are gone. The crossings were listed after the run (four entries: the
+handshake synchronizers, the core reset, and the held command and status words as qualified data), and
+``signoff run --only crossings`` then passed every item but that same pending row.
+
+The synthesized netlist that equiv read was written again at the start of the run. ``make top-picture``
+had found the top's synthesis stamp out of date against the partition's ECO views and run synthesis before
+it was stopped. The new netlist comes from the same RTL and script, and equiv proved the final netlist
+against it.
+
+The slack, electrical and clock misses are those of route 1 (*Detailed route, fill and GDS of
+ldpc_decoder*): long spine nets into the partitions from drivers a column away, scan inputs from the south
+edge into the north row, and top registers whose clocks arrive 250 ps apart. The IR drop is the first
+grid's and peaks over partitions 2 and 5 in the east column; its cause has not been analysed yet.

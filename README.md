@@ -6,10 +6,13 @@ circulants (36,288-bit codewords, rate 0.917), 48 rows per cycle per partition, 
 The block is a top level, `ldpc_decoder`, with a horizontal spine and six copies of one hardened partition,
 `ldpc_partition`, each holding 12 SRAMs (72 in all).
 
+![ldpc_decoder routed: metal layers M1 to M7 from its GDS, the spine between two rows of three partitions](runs/ldpc_decoder/route.png)
+
 ![ldpc_partition routed: metal layers M1 to M6 from its GDS, the SRAM columns along the south edge](runs/ldpc_partition/route.png)
 
-The picture is the routed partition's GDS after its ECO (metal layers M1 to M6, from `make
-partition-picture`): the 12 SRAMs stand along the south edge, the pins along the north edge.
+The pictures are the top's GDS after its first route (metal layers M1 to M7, `make top-picture`), with the
+spine between the two rows of partitions, and the routed partition's GDS after its ECO (M1 to M6, `make
+partition-picture`), with the 12 SRAMs along its south edge and its pins along its north edge.
 
 The design is described in [doc/specification.rst](doc/specification.rst) (code, algorithm, units,
 partition interface, memories, floorplan and budgets) and [doc/interface.rst](doc/interface.rst) (ports,
@@ -18,17 +21,17 @@ test plan in [doc/verification.rst](doc/verification.rst).
 
 ## Status
 
-The design is **not signed off**. The partition has been routed, repaired by ECO, filled, extracted and
-streamed to GDS, with its LEF abstract and a Liberty view for each corner, and it has had a whole sign-off
-run, whose verdict is SIGNOFF OPEN: 20 checks pass and mutants, size, routing, ir, slack, clocks and
-electrical stay open (runs/ldpc_partition/signoff.rst). The top has been taken through its clock tree on those
-views. Its global route on them ended without overflow after 1 hour 17 minutes, but read -823.1 ps of setup
-into the partitions' inputs and was stopped in repair, so the top has no routed database, GDS or sign-off
-run. The RTL is frozen at commit `ca6aa7e` (*Gavle-LDPC specification*, "RTL freeze"), and `make ci` runs coverage at
-both levels from then on. Figures name their run in runs/ (see
-runs/runs.rst). Partition figures come from the flow of commit `a54ea6a` on the RTL of commit `2930111`,
-with the top's RTL of commit `ca6aa7e` around it in simulation; the top's from the flow of commit `bbe6614`
-on the RTL of commit `4920876` (commit `ca6aa7e` after it changes assertions only).
+The design is **not signed off**. Both levels are routed and streamed to GDS, and both have had a whole
+sign-off run. The partition's (runs/ldpc_partition/signoff.rst) ends SIGNOFF OPEN: 20 checks pass, and
+size, routing, ir, slack, clocks and electrical stay open; its mutants bar has been met since, with its own
+testbench. The top's first run, on its first routed database (runs/ldpc_decoder/route.rst), ends
+without a verdict: it was stopped in DRC at the end of the session, after every other check but routing had reported (runs/ldpc_decoder/signoff.rst), and size, gatesim, slack, electrical, clocks and ir fail. The RTL is frozen at commit `ca6aa7e` (*Gavle-LDPC specification*, "RTL freeze"), and
+`make ci` runs coverage at both levels from then on. Figures name their run in runs/ (see runs/runs.rst).
+Partition figures come from the flow of commit `a54ea6a` on the RTL of commit `2930111`, with the top's RTL
+of commit `ca6aa7e` around it in simulation. The top's come from the flow of commit `259629e` from global
+route on, on a clock tree and placement from the flow of commit `bbe6614`, and the RTL of commit `ca6aa7e`.
+Its synthesis, floorplan and placement predate the partition's ECO views, so `make` from a clean checkout
+redoes them.
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
@@ -37,16 +40,16 @@ on the RTL of commit `4920876` (commit `ca6aa7e` after it changes assertions onl
 | coverage at least 90% of lines and branches | top 99.5% lines, 99.3% branches; partition 3 of 3 items | partition sign-off run, top `--only coverage` | met |
 | mutants at their bars | top 29 of 30 and 18 of 20 control; partition 26 of 30 and 17 of 20 control, with its own testbench as an extra bench (23 of 30 and 15 of 20 with the design's bench alone, which is all a release counts) | `--only mutants` at both levels after the partition testbench's rewrite | met outside a release |
 | gate-level runs from random starts | partition 16 of 16 runs pass on the synthesized and final netlists inside the top's RTL (after the top's assertions wait for a reset) | partition sign-off run | met at the partition |
-| setup and hold in both modes at SS, TT and FF | partition setup -161.3 ps at SS (12 endpoints), -12.2 ps at TT, met at FF; hold -204.7 to -213.5 ps on scan inputs, in both modes; top after its clock tree: setup -140.4 ps (scan inputs in the flow mode), hold -99.2 ps | partition sign-off run, top clock tree 5 | open |
-| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition flops 183 to 646 ps after routing; top trunk 417 to 419 ps to the six partition pins (265 ps budget), top registers within 9 ps of the partition flops' mean | partition final, top clock tree 5 | open |
+| setup and hold in both modes at SS, TT and FF | partition setup -161.3 ps at SS (12 endpoints), -12.2 ps at TT, met at FF; hold -204.7 to -213.5 ps on scan inputs, in both modes; top setup -249.4 ps at SS (scan inputs into the north partitions), -52.4 ps at TT, hold -142.5 ps at SS | both sign-off runs | open |
+| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition flops 183 to 646 ps after routing; top trunk about 320 ps to the six partition pins (265 ps budget); 318 top clock pins over the 60 ps slew limit at TT; the project's insertion check across the hierarchy stops on missing partition parasitics | partition final, top sign-off run | open |
 | SLVT at most 32% of instances | clock buffers, SRAM clock pads and 370 ECO swaps | partition ECO 4 | met |
-| LLR input 450 ps, decision output 550 ps, ring 8 ns | constrained; `dec_ready` into the decision register misses by 64.6 ps after the top's clock tree | top clock tree 5 | open |
-| static IR at most 3% at 1.25 x virus load (1.8% top, 0.6% partition) | partition 0.78% on VDD and 0.69% on VSS against 0.6%, fed over its M6 pins; top not routed | partition sign-off run | open |
+| LLR input 450 ps, decision output 550 ps, ring 8 ns | constrained; the top's worst setup paths are scan inputs | top sign-off run | open |
+| static IR at most 3% at 1.25 x virus load (1.8% top, 0.6% partition) | partition 0.78% on VDD and 0.69% on VSS against 0.6%, fed over its M6 pins; top 6.32% on VDD and 5.53% on VSS against 1.8%, at the east partitions | both sign-off runs | open |
 | partition utilization 52% at RTL freeze | 52.06% counting macros at the floorplan; outline 268.272 x 222.480 um | partition floorplan | met |
 | die 1.5:1, channels at most 10 um | 834.624 x 556.470 um (1.4998) on the routed partition's outline | top clock tree 5 | met |
-| memory BIST on all 72 SRAMs in the final netlist | passes at RTL (bench run `test=bist`) and on the partition's final netlist inside the top RTL | partition sign-off run | open at the top |
+| memory BIST on all 72 SRAMs in the final netlist | 72 of 72 SRAMs tested and each one's fault seen on the ring, on the top's and the partition's final netlists together (`make gate-bist`) | gate-level BIST after route 1 | met |
 | partition size (limits: 48,000 cells, 1.5 x allowed) | 106,506 cells at synthesis (100,370 without buffers and ties) | partition sign-off run | open: over the limit |
-| top size (limits: 34,000 cells, 1.5 x allowed) | about 77,900 cells at synthesis | top synthesis | open: over the limit |
+| top size (limits: 34,000 cells, 1.5 x allowed) | 72,930 cells at synthesis, buffers and ties aside | top sign-off run | open: over the limit |
 
 Open items, each also in signoff/pending:
 
@@ -65,11 +68,17 @@ Open items, each also in signoff/pending:
   mutants it misses show only at the partition's pins.
 - The partition's assertions, like the top's before commit `ca6aa7e`, check before any reset has been
   seen, so a whole-RTL run from random starts stops at its layer control's assertion.
-- The top has no routed database, GDS or sign-off run. Its global route on the partition's routed views
-  reads -823.1 ps from the spine's registers into the partitions' inputs, whose view arcs appear not to
-  carry the partition's clock latency that the top balances to (runs/ldpc_decoder/global_route.rst). Its
-  trunk reaches the partition pins at 418 ps against 265 ps, its scan inputs into the partitions and `dec_ready` miss setup, and hold repair leaves
-  -99.2 ps after 13,273 buffers (runs/ldpc_decoder/clock_tree.rst).
+- The top's first route misses setup by 249.4 ps on scan inputs from the south edge into the north
+  partitions and on the load bus, whose drivers stand a partition column away from the pins and whose nets
+  the router laid on M2 to M4. Hold misses by 142.5 ps on scan paths between units whose clocks arrive
+  250 ps apart, since the flow repairs hold only at the clock tree. 992 pins break the slew limit, 318 clock
+  pins the clock slew limit at TT, and its IR drop is 6.32% against 1.8% (runs/ldpc_decoder/route.rst,
+  runs/ldpc_decoder/global_route.rst). The detailed route leaves 3 violations on one trunk net.
+- The top's gate-level runs simulate the partitions as RTL, whose assertions fire before any reset from
+  random starts, so none of them passes. Gating those assertions is the first RTL change after freeze.
+- The project's insertion check across the hierarchy stops because 18 clock drivers inside the partitions
+  have no parasitics to some load in the partition's SPEF as it reads it, and its utilization check reads
+  56.23% for the routed partition against 52% (the floorplan's 52.06% is the figure fixed at freeze).
 - Both levels are over their planned cell counts. The partition holds 23,609 flops of 144-row message and
   column state, and ASAP7's only scan flop has an inverted output; the top's six-way merge alone is about
   56,800 cells. Flat synthesis and area mapping were tried and missed the bar.
