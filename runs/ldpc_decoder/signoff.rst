@@ -4,8 +4,8 @@ Sign-off of ldpc_decoder
 ``signoff run signoff/ldpc_decoder.toml --record`` was started on the top's first routed database (route 1,
 flow of commit ``259629e``) with 12 jobs. It judges the GDS with the partition's GDS inside, the final
 database and netlist, and the extracted parasitics at SS, TT and FF in the func and shift modes, with the
-partitions timed by their Liberty views. The run was stopped in its DRC windows at the end of the session, so it has no verdict and wrote
-no report or record. The results below are those that its log printed.
+partitions timed by their Liberty views. The run was stopped in its DRC windows after 61 minutes, at the end of the session, so it has no
+verdict and wrote no report or record. The results below are those that its log printed.
 
 ==========  =========  ===================================================================================
 Check       Result     Figure or cause
@@ -39,9 +39,9 @@ electrical  open       992 pins over the 320 ps slew limit at SS (worst 921 ps),
 clocks      open       318 clock pins over the 60 ps slew limit at TT (worst 256 ps)
 ir          open       6.32% on VDD and 5.53% on VSS against 1.8%, at the east partitions
 crossings   open       425 crossings without a ``[[crossing]]`` entry
-routing     not read   12 of its 13 tiles had reported when the run was stopped; the flow's route leaves 3
-                       violations on one trunk net
-drc         not read   240 or more windows checked when the run was stopped, no result printed
+routing     open       3 Rect Only markers on M6 on the trunk net ``clknet_trunk_column2_2``, as the flow's
+                       detailed route left them
+drc         not read   stopped after 58 minutes, with 490 windows of the deck run and no result printed
 ==========  =========  ===================================================================================
 
 Checks marked pass also failed once each in this run, because the pending list still held their rows from

@@ -25,7 +25,7 @@ The design is **not signed off**. Both levels are routed and streamed to GDS, an
 sign-off run. The partition's (runs/ldpc_partition/signoff.rst) ends SIGNOFF OPEN: 20 checks pass, and
 size, routing, ir, slack, clocks and electrical stay open; its mutants bar has been met since, with its own
 testbench. The top's first run, on its first routed database (runs/ldpc_decoder/route.rst), ends
-without a verdict: it was stopped in DRC at the end of the session, after every other check but routing had reported (runs/ldpc_decoder/signoff.rst), and size, gatesim, slack, electrical, clocks and ir fail. The RTL is frozen at commit `ca6aa7e` (*Gavle-LDPC specification*, "RTL freeze"), and
+without a verdict: it was stopped in DRC at the end of the session, after every other check had reported (runs/ldpc_decoder/signoff.rst), and size, gatesim, slack, electrical, clocks, ir and routing fail. The RTL is frozen at commit `ca6aa7e` (*Gavle-LDPC specification*, "RTL freeze"), and
 `make ci` runs coverage at both levels from then on. Figures name their run in runs/ (see runs/runs.rst).
 Partition figures come from the flow of commit `a54ea6a` on the RTL of commit `2930111`, with the top's RTL
 of commit `ca6aa7e` around it in simulation. The top's come from the flow of commit `259629e` from global
