@@ -456,9 +456,15 @@ RTL freeze
 The RTL is frozen at commit ``ca6aa7e``, with the partition outline and the die above. Coverage then
 reached 99.5% of lines and 99.3% of branches at the top, and every coverage item of the partition. A later
 RTL change needs a reason from a report, a review finding or a failing test, and the commit gives it.
-Two findings may call for one. The partition's assertions check before any reset has been seen, so a
-whole-RTL run from random starts stops at the layer control's assertion, and the merged and stored check
-messages keep 6-bit magnitude fields although messages saturate at 31.
+
+The partition's assertions have changed once since. They checked before any reset had been seen, so the
+top's gate-level runs, which start the partitions' RTL from random values, stopped at them in all 22
+runs. They now wait for the reset to be high on four edges in a row, as the top's do. The count has no
+load in synthesis and is removed, so the routed partition, synthesized from the RTL before the change,
+stands. The sign-off equivalence check compares its netlists with the new RTL. A new synthesis of the
+partition gives a different mapping of the same logic, so ``make`` then rebuilds the partition's layout.
+The merged and stored check messages keep 6-bit magnitude fields although messages saturate at 31, which
+may call for a later change.
 
 Merge round trip
 ~~~~~~~~~~~~~~~~

@@ -30,7 +30,7 @@ check_libs = $(if $(filter slow,$1),$(SLOW_LIBS),$(FAST_LIBS))
 check_complete = $(if $(filter-out $(sort $3),$(sort $2))$(filter-out $(sort $2),$(sort $3)),\
 	echo "$1: ran $(strip $2) and needs $3"; failed=1;)
 
-.PHONY: flat-timing clock-insertion slvt-share ir-combined
+.PHONY: flat-timing clock-insertion slvt-share ir-combined ir-maps
 
 # Flat timing, one session for each mode and corner
 # Every session runs, and the target fails if any of them did. A run with
@@ -72,3 +72,13 @@ ir-combined:
 	mkdir -p $(CHECK_BUILD)/logs
 	python3 scripts/ir_combined.py --top $(CHECK_TOP_REPORT) --partition $(CHECK_PARTITION_REPORT) 2>&1 | \
 		tee $(CHECK_BUILD)/logs/ir_combined.log
+
+# Drop maps of both rails at each level, from the sign-off runs' ir folders
+# The scale's red end is the level's own drop limit (1.8% top, 0.6% partition).
+IR_SUPPLY_V := 0.7
+ir-maps:
+	mkdir -p $(CHECK_BUILD)/ir
+	$(foreach level,ldpc_decoder ldpc_partition,$(foreach rail,VDD VSS,\
+	python3 scripts/ir_map.py --voltage build/signoff/$(level)/ir/$(rail).voltage.csv --supply $(IR_SUPPLY_V) \
+		$(if $(filter VSS,$(rail)),--ground) --limit-pct $(if $(filter ldpc_decoder,$(level)),1.8,0.6) --bin-um 2 \
+		--png $(CHECK_BUILD)/ir/$(level)_$(rail).png;))

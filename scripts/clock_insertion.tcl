@@ -17,6 +17,8 @@ proc require_files {files} {
   }
 }
 
+source [file join [file dirname [info script]] clock_annotation.tcl]
+
 # Settings
 set level [require LEVEL]
 set corner [require CORNER]
@@ -180,20 +182,17 @@ sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
 # Check that every clock net carries parasitics to all of its loads
+# A clock buffer whose net has no load needs none, and is counted.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-set bare {}
-foreach {line driver} [regexp -all -inline -line {^ (\S+)$} $annotation] {
-  set pin [expr {[string first / $driver] < 0 ? [sta::get_port_pin [get_ports $driver]] : [get_pins $driver]}]
-  if {[sta::is_clock $pin]} {
-    lappend bare $driver
-  }
-}
+set drivers [unannotated_clock_drivers $annotation]
+set bare [dict get $drivers bare]
 if {[llength $bare]} {
   error "clock_insertion: [llength $bare] clock drivers lack parasitics to some load, the first [lindex $bare 0]"
 }
-puts "clock_insertion: every clock driver carries parasitics"
+set loadless [dict get $drivers loadless]
+puts "clock_insertion: every clock driver with a load carries parasitics; [llength $loadless] clock buffers drive no load"
 
 # Measure the source at the clock port
 set source [clock_arrivals [sta::get_port_pin [get_ports core_clk]]]

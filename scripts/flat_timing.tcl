@@ -17,6 +17,8 @@ proc require_files {files} {
   }
 }
 
+source [file join [file dirname [info script]] clock_annotation.tcl]
+
 # Settings
 set mode [require SIGNOFF_MODE]
 set corner [require CORNER]
@@ -152,20 +154,19 @@ set_propagated_clock [all_clocks]
 puts "flat_timing: read $sdc"
 
 # Require parasitics on every clock net up to all of its loads
-# A data net without them is only counted, in the annotation report.
+# A data net without them is only counted, in the annotation report. A clock
+# buffer whose net has no load needs none, and is counted.
 set channel [open $reports/$name.annotation.rpt]
 set annotation [read $channel]
 close $channel
-set bare {}
-foreach {line driver} [regexp -all -inline -line {^ (\S+)$} $annotation] {
-  set pin [expr {[string first / $driver] < 0 ? [sta::get_port_pin [get_ports $driver]] : [get_pins $driver]}]
-  if {[sta::is_clock $pin]} {
-    lappend bare $driver
-  }
-}
+set drivers [unannotated_clock_drivers $annotation]
+set bare [dict get $drivers bare]
 if {[llength $bare]} {
   error "flat_timing: [llength $bare] clock drivers lack parasitics to some load, the first [lindex $bare 0]"
 }
+set loadless [dict get $drivers loadless]
+puts "flat_timing: every clock driver with a load carries parasitics;\
+  [llength $loadless] clock buffers drive no load ([join [lrange $loadless 0 2] {, }][expr {[llength $loadless] > 3 ? {, ...} : {}}])"
 
 # Count the register clock pins that no clock reaches, which stay untimed
 check_setup -verbose -no_clock > $reports/$name.unclocked.rpt

@@ -432,8 +432,15 @@ module ldpc_layer_control
                 p2_active || p2_t0_valid || p2_token_valid;
 
   // Check the start spacing and the queue depth
+  // Start checking only after the reset has been high on four edges in a row. A
+  // gate-level run of the top starts its partitions from arbitrary values, so the
+  // reset can read low before any reset has acted.
+  logic [2:0] reset_edges = '0;
+
   always @(posedge clk) begin
-    if (!core_rst) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= core_rst ? reset_edges + 3'd1 : 3'd0;
+    end else if (!core_rst) begin
       if (start) begin
         assert (!p1_active);
         assert (!entry_valid[push_entry]);

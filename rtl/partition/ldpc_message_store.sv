@@ -221,8 +221,15 @@ module ldpc_message_store
   assign busy = |dirty;
 
   // Check the merged beat timing and that no new group overwrites an unwritten one
+  // Start checking only after the reset has been high on four edges in a row. A
+  // gate-level run of the top starts its partitions from arbitrary values, so the
+  // reset can read low before any reset has acted.
+  logic [2:0] reset_edges = '0;
+
   always @(posedge clk) begin
-    if (!core_rst) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= core_rst ? reset_edges + 3'd1 : 3'd0;
+    end else if (!core_rst) begin
       if (merge_due) begin
         assert (mg_valid && mg_group == merge_group);
         assert (!dirty[merge_group]);

@@ -864,8 +864,15 @@ module ldpc_partition
   assign unused_scan_in = scan_in;
 
   // Check the port contract
+  // Start checking only after the reset has been high on four edges in a row. A
+  // gate-level run of the top starts its partitions from arbitrary values, so the
+  // reset can read low before any reset has acted.
+  logic [2:0] reset_edges = '0;
+
   always @(posedge core_clk) begin
-    if (!unit_rst[RESET_GLUE]) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= unit_rst[RESET_GLUE] ? reset_edges + 3'd1 : 3'd0;
+    end else if (!unit_rst[RESET_GLUE]) begin
       assert (3'(p1_read) + 3'(p2_read) + 3'(ul_read) + 3'(write) + 3'(load_write) <= 3'd1);
       assert (!(la_read && cfg_access));
       assert (!(bist_active && (posterior_ce || message_ce || sign_ce || schedule_ce)));

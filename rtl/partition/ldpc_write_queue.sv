@@ -254,8 +254,15 @@ module ldpc_write_queue
   assign busy = |entry_allocated;
 
   // Check the write register budget and the speculation contract
+  // Start checking only after the reset has been high on four edges in a row. A
+  // gate-level run of the top starts its partitions from arbitrary values, so the
+  // reset can read low before any reset has acted.
+  logic [2:0] reset_edges = '0;
+
   always @(posedge clk) begin
-    if (!core_rst) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= core_rst ? reset_edges + 3'd1 : 3'd0;
+    end else if (!core_rst) begin
       if (segment_valid && segment_group == 2'd0) begin
         assert (!entry_allocated[tail]);
       end
