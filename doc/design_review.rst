@@ -150,3 +150,32 @@ Reference model
      - Messages saturate at 31, so the LLR plus three messages stays within 124.
      - reference model at 4.25 dB (1 failure in 50); case ``message_cap`` in bench run ``noise``, which
        fails on a merge that saturates at 63
+
+Gate-level findings
+-------------------
+
+These came from the top's gate-level runs from random starts, in which every register starts at an
+arbitrary value. The fix is not yet in the RTL, because the top must be synthesized and laid out again for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At power-up the core leaves reset after 16 core cycles, but the ring reset acts only one to four ring
+       cycles after time 0, through its synchronizer and distribution stage. Until then the ring side's request
+       flops (``ldpc_handshake_request``) hold their start values, so the core takes a CTRL, ORDER or BIST
+       request that nobody made, with the start value of the held command word, and carries it out once the
+       first schedule load ends. STATUS then reads 50000000 or 70000000 after reset, or the iteration limit
+       becomes 6 or 44. The RTL bench starts those flops at 0 and passes. Setting the six start values of the
+       failing gate-level run in the RTL bench gives the same failures.
+     - high
+     - The core side takes a request only once the first schedule load after a core reset has ended, which
+       needs the ring reset to act within the 756 cycles of that load.
+     - sign-off gate-level runs ``ring``, ``clean``, ``noise``, ``workload``, ``hazard``, ``limits`` and
+       ``ring_reset`` from random starts (8 of 22 fail)

@@ -17,6 +17,9 @@ Run    Result                                      Cause and fix
 3      after ECO run 4: 32 M2 shapes of the        the ECO database was saved after extraction;
        database missing from the GDS; stopped      it is now saved first (ECO run 5)
 4      after ECO run 5: see below                  recorded in runs/signoff.csv
+5      on the same layout, with the partition's    recorded again, with the same figures;
+       assertions gated until a reset (commit      mutants now pass (see below)
+       ``eee7ee7``): SIGNOFF OPEN, 21 checks pass
 =====  ==========================================  ==========================================
 
 Run 4 passes lock, design, bench, coverage, gatesim, structure, equiv, rtl, crossings, placement, grid,
@@ -46,3 +49,9 @@ detailed routing, which the flow does not script yet.
 The ``note:`` lines of the run say what was estimated: the SRAMs are black boxes with typical timing only,
 their power is what their Liberty states, DRC ran on a sample of the die's windows, and LVS traced the
 GDS's metal to the cells' pins, since the kit has no LVS deck.
+
+Run 5, 4 jobs and 70 minutes, judged the routed partition of run 4 against the RTL with its assertions
+gated. design, equiv and bench pass, so the netlist synthesized before the change stands for the new RTL.
+gatesim passes 8 of 8, and mutants passes with the partition testbench as an extra bench (76.7% by the
+design's own bench alone, which is what a release counts). The same six checks stay open, with the figures
+of run 4. Its DRC ran on 125 of the die's 621 windows.
