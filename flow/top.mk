@@ -34,7 +34,7 @@ top_settings = $(foreach name,$(filter $(TOP_NAMES),$(patsubst env(%),%,$(shell 
 	grep -oh 'env([A-Z0-9_]*)' $(filter %.tcl %.sdc,$1) | sort -u))),$(name)='$(TOP_VALUE_$(name))')
 
 .PHONY: top-synth top-abstract top-floorplan top-global-place top-place top-bumps top-check top-ir top-early top-clean \
-	top-cts top-global-route top-route top-fill top-final top-gds
+	top-cts top-global-route top-route top-eco top-fill top-final top-gds
 top-synth: $(TOP_BUILD)/1_synth.v
 top-abstract: $(TOP_PROVISIONAL_LEF) $(TOP_PROVISIONAL_LIB)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
@@ -43,6 +43,7 @@ top-place: $(TOP_BUILD)/3_2_detail_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
+top-eco: $(TOP_BUILD)/5_2_eco.odb
 top-fill: $(TOP_BUILD)/5_3_fill.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
@@ -148,8 +149,11 @@ $(eval $(call top_stage,global_route,4_cts.odb,5_1_global_route.odb,$(TOP_BLOCK_
 # Detailed route
 $(eval $(call top_stage,route,5_1_global_route.odb,5_2_route.odb,flow/lib/detail_route.tcl))
 
+# Slew, setup and hold repair on the routed database, with the changed nets routed again
+$(eval $(call top_stage,eco,5_2_route.odb,5_2_eco.odb,$(TOP_BLOCK_DIR)/eco.tcl,flow/lib/scan_hold.tcl))
+
 # Filler and decap cells, and the placement, antenna and supply checks
-$(eval $(call top_stage,fill,5_2_route.odb,5_3_fill.odb,flow/lib/fill.tcl))
+$(eval $(call top_stage,fill,5_2_eco.odb,5_3_fill.odb,flow/lib/fill.tcl))
 
 # Netlist, DEF, extraction and timing
 $(eval $(call top_stage,final,5_3_fill.odb,6_final.odb,flow/lib/final.tcl))

@@ -1,0 +1,178 @@
+# ldpc_decoder ECO stage: slew, setup and hold repair on the routed database
+# The routed top misses hold on scan inputs between units whose clocks arrive
+# far apart, and slew on long nets, and the flow repairs neither after global
+# route. This stage repairs them with the extracted wires, places only the new
+# and resized cells, and routes the block again from updated guides.
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/scan_hold.tcl
+source [block_file setup.tcl]
+
+set ::clock_tree_built 1
+load_stage 5_2_route.odb both
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+if {![grt::have_routes]} {
+  error "eco: 5_2_route.odb holds no global routes"
+}
+
+# read_extracted: extracts the wires and reads them at both corners
+proc read_extracted {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set spef [file join $::env(RESULTS_DIR) $name.spef]
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# report_electrical: writes the slew, capacitance and fanout violators to a report and prints their counts
+proc report_electrical {name} {
+  set report [file join $::env(REPORTS_DIR) ${name}_electrical.rpt]
+  tee -quiet -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  puts [format "%s: %d slew, %d capacitance and %d fanout violations" $name [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+# Time the routed wires
+read_extracted 5_2_route
+report_slack 5_2_eco_before 50
+report_hold 5_2_eco_before 50
+report_electrical 5_2_eco_before
+
+# Note every cell's master and place, and every net's pins
+# pin_list: the sorted instance and terminal names on a net, ports included
+proc pin_list {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set nets_before [$net getName] [pin_list $net]
+  }
+}
+puts "eco: [dict size $cells_before] cells and [dict size $nets_before] signal nets before repair"
+
+# Repair
+# Scan inputs are padded with delay cells first, since repair_timing weighs the
+# launching flop's functional setup slack and leaves short shift paths
+# unrepaired where that is tight. New nets have no extracted wires until the
+# route, and their cells stand beside their loads.
+proc retime_tree {} {
+  sta::worst_slack_cmd max
+}
+global_route -start_incremental
+repair_design
+report_electrical 5_2_eco_after_design_repair
+repair_timing -setup -repair_tns 100
+report_slack 5_2_eco_after_setup_repair
+pad_scan_inputs $::env(HOLD_MARGIN_PS) $::env(SCAN_HOLD_BUFFER) $::env(SCAN_HOLD_STEP_PS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+report_slack 5_2_eco_estimate 50
+report_hold 5_2_eco_estimate 50
+
+# Legalize the new and resized cells alone
+# Unchanged cells are locked around the placer, and placed again after it.
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    continue
+  }
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+puts "eco: $added cells added and $resized resized, [llength $locked] held in place"
+
+# Count the nets whose pins changed or whose cells moved
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne
+      [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    dict set moved $name 1
+  }
+}
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [pin_list $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed || [dict exists $moved [[$iterm getInst] getName]]} {
+      set changed 1
+      break
+    }
+  }
+  incr changed_nets $changed
+}
+puts "eco: [dict size $moved] cells new, resized or moved; $changed_nets nets changed"
+
+# Clear every signal wire and keep the guides
+# The detailed router takes up every net that has guides. With the unchanged
+# nets' wires kept, its first pass stood at 5.4 million violations at 80%,
+# against 19,868 in the block's first route, so every net is routed again.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: wires of $cleared nets cleared"
+
+# Route
+set congestion [file join $::env(REPORTS_DIR) 5_2_eco_congestion.rpt]
+if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
+  save_stage 5_2_eco_failed.odb
+  error "eco: global route after repair: $message, see $congestion"
+}
+detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_2_eco_drc.rpt] \
+  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
+set violations [detailed_route_num_drvs]
+puts "eco: $violations routing violations left"
+
+# Save before extraction, which drops the router's patches
+save_stage 5_2_eco.odb
+if {$violations > 0} {
+  puts "eco: WARNING $violations routing violations remain, see 5_2_eco_drc.rpt"
+}
+
+# Report with the routed wires
+read_extracted 5_2_eco
+report_slack 5_2_eco 50
+report_hold 5_2_eco 50
+report_electrical 5_2_eco
