@@ -1,4 +1,24 @@
 name,figure,value
+ldpc_decoder,bench_cycles,46715
+ldpc_decoder,bench_decode_cycles,12676
+ldpc_decoder,bench_hazard_iteration_cycles,912
+ldpc_decoder,bench_hazard_stall_cycles,4428
+ldpc_decoder,bench_iteration_cycles,420
+ldpc_decoder,bench_load_cycles,756
+ldpc_decoder,bench_virus_end_ns,46099.5
+ldpc_decoder,bench_virus_start_ns,6513.5
+ldpc_decoder,cell_area_um2,14909
+ldpc_decoder,core_area_um2,450217
+ldpc_decoder,die_area_um2,464443
+ldpc_decoder,excepted_endpoints,1698
+ldpc_decoder,exceptions,8
+ldpc_decoder,hold_slack_ns,-0.14246
+ldpc_decoder,max_delays_ns,1
+ldpc_decoder,period_ns,1
+ldpc_decoder,setup_slack_ns,-0.249347
+ldpc_decoder,synth_cells,77998
+ldpc_decoder,timed_endpoints,66032
+ldpc_decoder,wire_length_um,2.40483e+06
 ldpc_partition,bench_cycles,46715
 ldpc_partition,bench_decode_cycles,12676
 ldpc_partition,bench_iteration_cycles,420

@@ -1,6 +1,9 @@
 Sign-off of ldpc_decoder
 ========================
 
+Run 1
+-----
+
 ``signoff run signoff/ldpc_decoder.toml --record`` was started on the top's first routed database (route 1,
 flow of commit ``259629e``) with 12 jobs. It judges the GDS with the partition's GDS inside, the final
 database and netlist, and the extracted parasitics at SS, TT and FF in the func and shift modes, with the
@@ -58,3 +61,37 @@ The slack, electrical and clock misses are those of route 1 (*Detailed route, fi
 ldpc_decoder*): long spine nets into the partitions from drivers a column away, scan inputs from the south
 edge into the north row, and top registers whose clocks arrive 250 ps apart. The IR drop is the first
 grid's and peaks over partitions 2 and 5 in the east column; its cause has not been analysed yet.
+
+Run 2
+-----
+
+``signoff run signoff/ldpc_decoder.toml --record -j 6`` ran to its end on the same route 1 database, with
+the partition's assertions gated (commit ``eee7ee7``), in 2 hours 10 minutes, of which DRC took most. Its
+verdict is SIGNOFF FAIL and it wrote its figures to runs/signoff.csv.
+
+==========  =========  ===================================================================================
+Check       Result     Figure or cause
+==========  =========  ===================================================================================
+pass        19 checks  lock, design, structure, bench, placement, equiv, crossings, coverage, grid, macros,
+                       parasitics, corners, rtl, mutants, exceptions, constrained, sdc, lvs, goals
+gatesim     open       14 of 22 items; the rest fail from random starts on review finding G1 (the core
+                       takes ring requests before the ring reset has cleared them)
+slack       open       as run 1
+electrical  open       as run 1
+clocks      open       as run 1
+routing     open       the same 3 Rect Only markers on ``clknet_trunk_column2_2``
+drc         open       54 M6.W.3 and 57 M7.W.3 markers (a width that is an even multiple of the minimum)
+                       on 941 of the die's 4,704 windows, along the spine
+power       error      the partition's report.json was missing when the check ran
+ir          error      same cause
+levels      error      same cause
+record      fail       the pending row for the record had no failure left under it
+==========  =========  ===================================================================================
+
+Power, ir and levels read the partition's report.json. The partition's sign-off run 5 had emptied its
+folder when the top's run started and wrote the report 40 minutes later, after these three checks had
+run. The two levels must not run side by side.
+
+The DRC markers lie along the spine where the clock trunk runs (y near 278 um, x from 149 to 556 um). The
+trunk's non-default rule makes its M6 and M7 wires twice the minimum width, which M6.W.3 and M7.W.3
+forbid. That every marker sits on a trunk wire was not traced.
