@@ -85,7 +85,7 @@ clock pin, less its arrival at the ``core_clk`` port. It reads the level's netli
 levels as flat timing does), the level's SDC in the func mode, removes every derate and propagates the
 clocks. Clock gates are not sinks. A register that only ``ring_clk`` reaches is counted and left out, and one
 that no clock reaches fails the check, as does any clock driver whose net lacks parasitics to one of its
-loads. Like flat timing, it stops on a Liberty file of another corner, on a cell without a view and on SPEF
+loads. A clock buffer whose net has no load at all needs no parasitics, and is counted instead. Like flat timing, it stops on a Liberty file of another corner, on a cell without a view and on SPEF
 names that the netlist lacks, and a run narrowed with ``CHECK_CORNERS`` fails the target.
 
 For each corner the check reports the count, minimum, mean and maximum insertion and the skew (latest late
@@ -121,9 +121,10 @@ Combined IR drop
 The sign-off's ``ir`` check gives each level's static drop per supply net at the workload's power, which is
 the virus load. The top feeds each partition's pins, and the partition's own drop comes on top of that, so
 ``scripts/ir_combined.py`` adds the two levels' figures for each of VDD and VSS and compares the sum with
-2.4%. It reads the per-rail figure under the name ``ir_drop_RAIL_pct`` or ``ir_drop_pct_RAIL``. It fails
-when a report is missing, has no ``ir`` check, or lacks a rail's figure, and the message then lists the
-``ir`` figures that the report does have. A whole sign-off run of each level (``make signoff``) writes both
+2.4%. It reads each rail's drop from the check's item ``drop/RAIL``, whose text begins with the figure in
+percent, and takes a check that passed, failed or stands open on the pending list. It fails when a report
+is missing, has no ``ir`` check or no item for a rail, or when an item's text does not begin with a figure
+(seen on a copy of the top's report with one item's text replaced). A whole sign-off run of each level (``make signoff``) writes both
 reports. While you work on one level, a run of that check alone also serves, for example:
 
 .. code-block:: sh
@@ -136,45 +137,37 @@ Note that such a run empties the folder, so it replaces a whole run's report the
 Measured figures
 ----------------
 
-No level has been routed to its final database yet, so no figure below is a sign-off figure. The clock and
-SLVT figures come from a partition build whose detailed routing had not finished, and the clock figures
-from the preview of the clock check. The insertion, the skew, the SRAM lead and the utilization all fail
-their limits.
+The figures below come from the routed partition of its ECO run 5 and the top's route 1 (flow of commit
+``259629e``), before the top's ECO, with the scripts of commit ``eee7ee7``. Every timing and clock figure
+misses its limit.
 
 ===================================  ==============================================  ===================================
-Figure                               Value                                           Run and database
+Figure                               Value                                           Run
 ===================================  ==============================================  ===================================
-partition insertion, slow            304.7 to 562.4 ps (mean 402.9), limit 290       ``clock-insertion LEVEL=partition``
-                                                                                     with ``ESTIMATE_ODB`` at
-                                                                                     ``4_cts.odb``, placement estimate
-partition skew, slow                 257.7 ps (flops alone the same, SRAMs 84.7),    same
-                                     limit 50
-partition insertion, fast            187.0 to 368.6 ps, skew 181.6 ps                same
-SRAM lead over launch flops, slow    up to 174.7 ps (``u_posterior_2``), limit 25    same
-partition SLVT share                 1.14% (1,469 of 128,347 instances)              ``slvt_share.py`` on
-                                                                                     ``5_1_global_route.odb``
-partition utilization                55.79% (18,245 um2 of cells and 13,883 um2 of   same
+flat setup, func mode                -458.6 ps at SS, -151.8 ps at FF, on the load   ``make flat-timing``
+                                     bus into partitions 2 and 5
+flat hold, func mode                 -204.7 ps at SS, -213.5 ps at FF, inside the    same
+                                     partitions' phase-2 front end
+flat setup and hold, shift mode      setup met (853.6 ps at SS); hold -73.9 ps at    same
+                                     SS and -76.5 ps at FF at the top's sequencer
+partition insertion, slow            307.5 to 615.2 ps (mean 396.5), skew 307.7 ps,  ``make clock-insertion
+                                     limits 290 and 50                               LEVEL=partition``
+partition insertion, fast            192.4 to 464.6 ps, skew 272.3 ps                same
+SRAM lead over launch flops, slow    up to 147.9 ps (``u_posterior_4``), limit 25    same
+insertion across the hierarchy       625.0 to 943.5 ps at SS (skew 318.5 ps),        ``make clock-insertion
+                                     432.2 to 713.8 ps at FF, limits 595 and 100     LEVEL=top``
+combined static drop                 VDD 7.10% (top 6.32%, partition 0.78%), VSS     ``make ir-combined`` on the top's
+                                     6.22% (5.53% and 0.69%), limit 2.4%             ``--only power,ir,levels`` run
+SLVT share                           1.42% of the chip (12,596 of 889,648            ``make slvt-share`` on the top's
+                                     instances), limit 32%                           ECO database
+partition utilization                56.23% (18,496 um2 of cells and 13,883 um2 of   same
                                      macros in 57,584 um2), range 50 to 54%
-flat timing, top and IR              not measured, because neither level has a       none
-                                     final netlist, SPEF or sign-off report
 ===================================  ==============================================  ===================================
 
-``5_1_global_route.odb`` gives the same clock figures as ``4_cts.odb``, since repair after global routing
-left the tree alone. The clock tree stage's own report, which carries the SDC's 5% late derate, gives
-590.6 ps at the same latest pin (``u_writes.load_write_column[5]``), which is 562.4 ps times 1.05. That
-register is the latest sink of the tree and launches into all five posterior SRAMs, which are clocked at
-388 to 397 ps. Every SRAM leads its latest launch flop by 79 ps or more. The utilization was 53.29% when
-the tree was built, 55.76% after the setup and hold repair that follows it, and 55.79% after global
-routing.
-
-Flat timing was run once on stand-ins, to exercise the loading and the checks on a partition with a built
-tree: netlists written from the top's ``3_2_detail_place.odb`` and the partition's
-``5_1_global_route.odb``, with SPEFs estimated from placement. All six partition SPEFs were read by path,
-and no register clock pin was unclocked in either mode. The 57 drivers left without parasitics are buffers
-whose outputs drive nothing (9 at the top, 8 in each partition). The slack that it reported (func mode,
-slow corner, setup WNS -42,293.5 ps) only reflects the top's missing clock tree, which leaves 1,050 loads
-on the top's ``core_clk`` port. Each flat session took about 6.5 minutes and 9 GB on two threads, and the
-top's clock check about 8 minutes.
+In flat timing no register clock pin was unclocked in either mode, and each session took about 10 minutes
+and 11 GB on two threads. The latest sink at both levels is the same register of the partition's phase-2
+rotator (``u_phase2_front.u_rotate_high.data_in[277]``), and the partition's insertion adds to the trunk's
+320 ps or so, so the hierarchy's budget cannot be met until the partition's tree is.
 
 Limits of the checks
 --------------------
@@ -190,7 +183,10 @@ The checks read what the layout tools wrote, and some of what they read is taken
 * Register clock pins that no clock reaches are counted in flat timing and do not fail it. The clock check
   fails on them.
 * A data net without parasitics is counted in the annotation report and does not fail flat timing. A clock
-  net without them fails both timing checks.
+  net without them fails both timing checks, unless its driver has no load. The routed partition holds
+  three such clock buffers, left on the tree by repair (``max_length9105``, ``wire9104`` and ``wire9107``),
+  so each flat run counts 18. Given the partition's netlist without its SPEF, the shared procedure
+  (``scripts/clock_annotation.tcl``) found 1,550 bare clock drivers, which stop either check.
 * The clock check measures the rising edge, because every flop in both levels is an ``SDFHx1``, clocked on
   it. A falling-edge flop added later would be measured on the wrong edge.
 * The SRAM lead takes every flop in the fan-in of an SRAM's inputs, so BIST and schedule-access registers

@@ -249,3 +249,23 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - 3 (flow)
      - not read
      - ldpc_decoder/signoff.rst
+   * - sign-off 2
+     - ldpc_decoder
+     - whole sign-off run on route 1, recorded
+     - -249.4
+     - -4,412
+     - -142.5
+     - 0
+     - 3 (routing), 111 (deck)
+     - 14,909
+     - ldpc_decoder/signoff.rst
+   * - ECO 1
+     - ldpc_decoder
+     - repair on route 1's wires, detailed route again, fill, GDS
+     - -311.2
+     - -3,688
+     - -58.1
+     - 0
+     - 0
+     - not read
+     - ldpc_decoder/eco.rst

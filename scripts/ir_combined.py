@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import re
 import sys
 
 LIMIT_PCT = 2.4
@@ -19,24 +20,22 @@ def read_drops(path, level):
     check = report.get("checks", {}).get("ir")
     if not isinstance(check, dict):
         sys.exit(f"ir_combined: {path} has no ir check; run signoff with --only ir or a whole run")
-    if check.get("status") not in ("pass", "fail"):
+    # An open check failed and stands on the pending list, so it measured too
+    if check.get("status") not in ("pass", "fail", "open"):
         sys.exit(f"ir_combined: the {level}'s ir check has status {check.get('status')}, so it measured nothing")
 
-    # Take each rail's figure from the check or from the run's figures
-    # Both spellings of a per-rail figure are tried, and a miss lists the ir
-    # figures that the report does have.
-    figures = {**report.get("figures", {}), **check.get("figures", {})}
+    # Take each rail's drop from its item, drop/RAIL, whose text begins with the figure in percent
+    items = {item.get("name"): item for item in check.get("items", []) if isinstance(item, dict)}
     drops = {}
     for rail in RAILS:
-        for name in (f"ir_drop_{rail}_pct", f"ir_drop_pct_{rail}"):
-            if name in figures:
-                drops[rail] = float(figures[name])
-                break
-    missing = [rail for rail in RAILS if rail not in drops]
-    if missing:
-        found = sorted(name for name in figures if name.startswith("ir_"))
-        sys.exit(f"ir_combined: the {level}'s report gives no drop for {', '.join(missing)} "
-                 f"(its ir figures: {', '.join(found) or 'none'})")
+        item = items.get(f"drop/{rail}")
+        if item is None:
+            sys.exit(f"ir_combined: the {level}'s ir check has no item drop/{rail} "
+                     f"(its items: {', '.join(sorted(str(name) for name in items)) or 'none'})")
+        match = re.match(r"\s*([0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?) %", str(item.get("text", "")))
+        if not match:
+            sys.exit(f"ir_combined: cannot read the drop from the {level}'s item drop/{rail}: {item.get('text')!r}")
+        drops[rail] = float(match.group(1))
     for rail in RAILS:
         print(f"ir_combined: {level} {rail} {drops[rail]:.3f}% (ir check {check['status']})")
     return drops
