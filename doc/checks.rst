@@ -137,25 +137,25 @@ Note that such a run empties the folder, so it replaces a whole run's report the
 Measured figures
 ----------------
 
-The figures below come from the routed partition of its ECO run 5 and the top's route 1 (flow of commit
-``259629e``), before the top's ECO, with the scripts of commit ``eee7ee7``. Every timing and clock figure
-misses its limit.
+The figures below come from the routed partition of its ECO run 5 and the top's database after its ECO
+(runs/ldpc_decoder/eco.rst), with the scripts of commit ``8209cbd``. Every timing and clock figure misses its
+limit. On route 1, before the top's ECO, flat setup was -458.6 ps and shift-mode hold -73.9 ps at SS.
 
 ===================================  ==============================================  ===================================
 Figure                               Value                                           Run
 ===================================  ==============================================  ===================================
-flat setup, func mode                -458.6 ps at SS, -151.8 ps at FF, on the load   ``make flat-timing``
+flat setup, func mode                -448.6 ps at SS, -142.3 ps at FF, on the load   ``make flat-timing``
                                      bus into partitions 2 and 5
 flat hold, func mode                 -204.7 ps at SS, -213.5 ps at FF, inside the    same
                                      partitions' phase-2 front end
-flat setup and hold, shift mode      setup met (853.6 ps at SS); hold -73.9 ps at    same
-                                     SS and -76.5 ps at FF at the top's sequencer
+flat setup and hold, shift mode      setup met (852.6 ps at SS); hold -19.7 ps at    same
+                                     SS and -9.1 ps at FF at the top's sequencer
 partition insertion, slow            307.5 to 615.2 ps (mean 396.5), skew 307.7 ps,  ``make clock-insertion
                                      limits 290 and 50                               LEVEL=partition``
 partition insertion, fast            192.4 to 464.6 ps, skew 272.3 ps                same
 SRAM lead over launch flops, slow    up to 147.9 ps (``u_posterior_4``), limit 25    same
-insertion across the hierarchy       625.0 to 943.5 ps at SS (skew 318.5 ps),        ``make clock-insertion
-                                     432.2 to 713.8 ps at FF, limits 595 and 100     LEVEL=top``
+insertion across the hierarchy       627.5 to 945.5 ps at SS (skew 318.0 ps),        ``make clock-insertion
+                                     434.2 to 715.0 ps at FF, limits 595 and 100     LEVEL=top``
 combined static drop                 VDD 7.10% (top 6.32%, partition 0.78%), VSS     ``make ir-combined`` on the top's
                                      6.22% (5.53% and 0.69%), limit 2.4%             ``--only power,ir,levels`` run
 SLVT share                           1.42% of the chip (12,596 of 889,648            ``make slvt-share`` on the top's

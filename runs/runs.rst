@@ -269,3 +269,13 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - 0
      - not read
      - ldpc_decoder/eco.rst
+   * - sign-off 3
+     - ldpc_decoder
+     - whole sign-off run after ECO 1, recorded
+     - -311.8
+     - -3,710
+     - -58.1
+     - 0
+     - 0 (routing), 110 (deck)
+     - 15,546
+     - ldpc_decoder/signoff.rst

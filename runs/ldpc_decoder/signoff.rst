@@ -95,3 +95,32 @@ run. The two levels must not run side by side.
 The DRC markers lie along the spine where the clock trunk runs (y near 278 um, x from 149 to 556 um). The
 trunk's non-default rule makes its M6 and M7 wires twice the minimum width, which M6.W.3 and M7.W.3
 forbid. That every marker sits on a trunk wire was not traced.
+
+Run 3
+-----
+
+``signoff run signoff/ldpc_decoder.toml --record -j 12`` ran on the database after the top's ECO (*ECO of
+ldpc_decoder*) in 71 minutes, with the partition's report in place. Its verdict is SIGNOFF FAIL, and its
+figures replace run 2's in runs/signoff.csv. Of its two failures, routing and record, both are pending rows
+that had nothing left under them: the routing check finds the ECO's route clean, and the record row had
+been kept from run 1. Both rows are gone. Everything else that fails stands on the pending list, so with
+these rows removed the run reads SIGNOFF OPEN.
+
+==========  =========  ===================================================================================
+Check       Result     Figure or cause
+==========  =========  ===================================================================================
+pass        20 checks  lock, design, structure, bench, placement, equiv, coverage, rtl, mutants, lvs,
+                       crossings, grid, power (759.5 mW), parasitics, corners, macros, constrained,
+                       exceptions, sdc, goals
+gatesim     open       15 of 22 items; the rest fail on review finding G1
+slack       open       setup -311.8 ps at SS (74 endpoints, TNS -3.71 ns), -61.2 ps at TT; hold -58.1 ps
+                       at SS (4 endpoints), -36.3 ps at TT, -26.4 ps at FF
+electrical  open       135 pins over the slew limit at SS, 21 at TT, 19 at FF; no capacitance violation
+clocks      open       321 clock pins over the 60 ps slew limit at TT (worst 243.5 ps)
+ir          open       6.32% on VDD and 5.53% on VSS against 1.8%, as on route 1
+drc         open       56 M6.W.3 and 54 M7.W.3 markers along the spine's trunk, on 941 of 4,704 windows
+levels      open       the partition's run ends SIGNOFF OPEN
+size        open       72,951 cells against 51,000
+routing     fail       only the pending row: no router marker, open, short or outside wire
+record      fail       only the pending row from run 1
+==========  =========  ===================================================================================
