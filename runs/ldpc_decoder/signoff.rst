@@ -103,8 +103,9 @@ Run 3
 ldpc_decoder*) in 71 minutes, with the partition's report in place. Its verdict is SIGNOFF FAIL, and its
 figures replace run 2's in runs/signoff.csv. Of its two failures, routing and record, both are pending rows
 that had nothing left under them: the routing check finds the ECO's route clean, and the record row had
-been kept from run 1. Both rows are gone. Everything else that fails stands on the pending list, so with
-these rows removed the run reads SIGNOFF OPEN.
+been kept from run 1. Both rows are gone, and ``signoff run --only routing`` then passed 6 of 6 items.
+Everything else that fails stands on the pending list, so with these rows removed the run would read
+SIGNOFF OPEN. The whole run was not repeated to show it.
 
 ==========  =========  ===================================================================================
 Check       Result     Figure or cause
