@@ -308,8 +308,10 @@ Gate                        Enable                          Registers outside th
 ==========================  ==============================  ==============================================
 skew FIFO entry             entry at the write pointer,     load the port's beat, kept once pushed
                             ``llrN_ready``
-load bus data               both FIFO heads valid, while    load the heads, read only with ``ld_valid``
-                            loading or the store is free
+load bus data, one copy     both FIFO heads valid, while    load the heads, read only with ``ld_valid``
+per partition column        loading or the store is free,
+                            and the column's partition
+                            is the one loading
 unload output register      unload busy                     hold through a multiplexer on ``dec_ready``
 unload gearbox stage        unload busy                     hold when no word is emitted or taken
 unload skid entry           unload busy, skid entry empty   load the current word, read only when valid
@@ -475,6 +477,12 @@ top cells, synthesized                  67,957 (12,931 flops); the merge is 47,1
 spine height                            99.63 um (90 um needed, grown to reach 1.5:1)
 die                                     834.624 x 556.470 um (1.4998:1), 0.464 mm2
 ======================================  ============================================
+
+The load unit drives one copy of the load bus (``ld_column``, ``ld_beat``, ``ld_data``) for each partition
+column, so that each copy's registers can stand between its column's two partitions, within the partitions'
+port budget; ``ld_valid`` has one bit per partition. A copy takes a beat only while one of its own column's
+partitions is loading, so the copies are distinct registers that synthesis keeps apart, and they add 592
+registers.
 
 The spine's busiest cut, between two partition columns, carries about 2,230 wires: 768 pair-merged
 minima toward the centre, 771 merged bits back, 297 of the load bus, 152 of the unload, and about 240 of

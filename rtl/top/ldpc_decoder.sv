@@ -138,9 +138,9 @@ module ldpc_decoder (
   logic [35:0]         hz_wr_column;
   logic [5:0]          hz_busy;
   logic [5:0]          ld_valid;
-  logic [5:0]          ld_column;
-  logic [1:0]          ld_beat;
-  logic [287:0]        ld_data;
+  logic [2:0][5:0]     ld_column;
+  logic [2:0][1:0]     ld_beat;
+  logic [2:0][287:0]   ld_data;
   logic [5:0]          ul_request;
   logic [5:0]          ul_column;
   logic [5:0]          ul_valid;
@@ -175,9 +175,9 @@ module ldpc_decoder (
     .hz_wr_column(hz_wr_column[0 +: 6]),
     .hz_busy     (hz_busy[0]),
     .ld_valid    (ld_valid[0]),
-    .ld_column   (ld_column),
-    .ld_beat     (ld_beat),
-    .ld_data     (ld_data),
+    .ld_column   (ld_column[0]),
+    .ld_beat     (ld_beat[0]),
+    .ld_data     (ld_data[0]),
     .ul_request  (ul_request[0]),
     .ul_column   (ul_column),
     .ul_valid    (ul_valid[0]),
@@ -225,9 +225,9 @@ module ldpc_decoder (
     .hz_wr_column(hz_wr_column[6 +: 6]),
     .hz_busy     (hz_busy[1]),
     .ld_valid    (ld_valid[1]),
-    .ld_column   (ld_column),
-    .ld_beat     (ld_beat),
-    .ld_data     (ld_data),
+    .ld_column   (ld_column[1]),
+    .ld_beat     (ld_beat[1]),
+    .ld_data     (ld_data[1]),
     .ul_request  (ul_request[1]),
     .ul_column   (ul_column),
     .ul_valid    (ul_valid[1]),
@@ -275,9 +275,9 @@ module ldpc_decoder (
     .hz_wr_column(hz_wr_column[12 +: 6]),
     .hz_busy     (hz_busy[2]),
     .ld_valid    (ld_valid[2]),
-    .ld_column   (ld_column),
-    .ld_beat     (ld_beat),
-    .ld_data     (ld_data),
+    .ld_column   (ld_column[2]),
+    .ld_beat     (ld_beat[2]),
+    .ld_data     (ld_data[2]),
     .ul_request  (ul_request[2]),
     .ul_column   (ul_column),
     .ul_valid    (ul_valid[2]),
@@ -325,9 +325,9 @@ module ldpc_decoder (
     .hz_wr_column(hz_wr_column[18 +: 6]),
     .hz_busy     (hz_busy[3]),
     .ld_valid    (ld_valid[3]),
-    .ld_column   (ld_column),
-    .ld_beat     (ld_beat),
-    .ld_data     (ld_data),
+    .ld_column   (ld_column[0]),
+    .ld_beat     (ld_beat[0]),
+    .ld_data     (ld_data[0]),
     .ul_request  (ul_request[3]),
     .ul_column   (ul_column),
     .ul_valid    (ul_valid[3]),
@@ -375,9 +375,9 @@ module ldpc_decoder (
     .hz_wr_column(hz_wr_column[24 +: 6]),
     .hz_busy     (hz_busy[4]),
     .ld_valid    (ld_valid[4]),
-    .ld_column   (ld_column),
-    .ld_beat     (ld_beat),
-    .ld_data     (ld_data),
+    .ld_column   (ld_column[1]),
+    .ld_beat     (ld_beat[1]),
+    .ld_data     (ld_data[1]),
     .ul_request  (ul_request[4]),
     .ul_column   (ul_column),
     .ul_valid    (ul_valid[4]),
@@ -425,9 +425,9 @@ module ldpc_decoder (
     .hz_wr_column(hz_wr_column[30 +: 6]),
     .hz_busy     (hz_busy[5]),
     .ld_valid    (ld_valid[5]),
-    .ld_column   (ld_column),
-    .ld_beat     (ld_beat),
-    .ld_data     (ld_data),
+    .ld_column   (ld_column[2]),
+    .ld_beat     (ld_beat[2]),
+    .ld_data     (ld_data[2]),
     .ul_request  (ul_request[5]),
     .ul_column   (ul_column),
     .ul_valid    (ul_valid[5]),
@@ -626,7 +626,9 @@ module ldpc_decoder (
     if (reset_edges != 3'd4) begin
       reset_edges <= core_rst ? reset_edges + 3'd1 : 3'd0;
     end else if (!core_rst) begin
-      assert (!((|ld_valid) && ld_beat == 2'd2 && (|ul_request)));
+      for (int k = 0; k < 6; k++) begin
+        assert (!(ld_valid[k] && ld_beat[k % 3] == 2'd2 && (|ul_request)));
+      end
       assert (!(codeword_active && ((|cfg_valid) || bist_start || config_busy)));
     end
   end

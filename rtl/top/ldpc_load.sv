@@ -23,10 +23,11 @@ module ldpc_load (
   output logic         load_start,
   output logic         load_done,
 
-  output logic [5:0]   ld_valid,
-  output logic [5:0]   ld_column,
-  output logic [1:0]   ld_beat,
-  output logic [287:0] ld_data
+  // One copy of the load bus for each partition column: copy c serves partitions c and c + 3.
+  output logic [5:0]         ld_valid,
+  output logic [2:0][5:0]    ld_column,
+  output logic [2:0][1:0]    ld_beat,
+  output logic [2:0][287:0]  ld_data
 );
 
   import ldpc_pkg::*;
@@ -68,7 +69,9 @@ module ldpc_load (
   logic                  pop_pair;
   logic                  drop0;
   logic                  drop1;
-  logic                  data_clk;
+  logic [2:0]            data_clk;
+  logic                  data_window;
+  logic [2:0]            column_select;
 
   // registered copies of the executor's flags
   // The executor sits east of the spine centre and the ready outputs leave about half a cycle, so the flags
@@ -184,27 +187,42 @@ module ldpc_load (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop_pair) begin
-      ld_column <= local_column;
-      ld_beat <= beat;
+  // Each column's copy of the bus stands beside that column's partitions (no register can stand within the
+  // partitions' port budget of all six). A copy takes a beat only for its own column's partitions, which read
+  // the bus only with their ld_valid bit, so the copies are distinct registers that synthesis does not merge.
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      column_select[c] = (partition == 3'(c)) || (partition == 3'(c + 3));
     end
   end
 
-  // The partitions take ld_data only with ld_valid, so the data register is gated by a registered superset of
-  // pop_pair: both heads valid while a codeword loads or may start.
-  ldpc_clock_gate u_data_gate (
-    .clk        (clk),
-    .enable     ((head0_valid && head1_valid && (loading || store_free)) || rst),
-    .test_enable(scan_en),
-    .gated_clk  (data_clk)
-  );
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 3; c++) begin
+      if (pop_pair && column_select[c]) begin
+        ld_column[c] <= local_column;
+        ld_beat[c] <= beat;
+      end
+    end
+  end
 
-  // interleave the tracks: lane x of track N is codeword bit 2x + N of the beat
-  always_ff @(posedge data_clk) begin
-    for (int x = 0; x < 24; x++) begin
-      ld_data[12*x +: 6] <= head0[6*x +: 6];
-      ld_data[12*x + 6 +: 6] <= head1[6*x +: 6];
+  // The partitions take ld_data only with ld_valid, so each copy's data register is gated by a superset of
+  // pop_pair for its column: both heads valid while a codeword loads or may start.
+  assign data_window = head0_valid && head1_valid && (loading || store_free);
+
+  for (genvar c = 0; c < 3; c++) begin : g_column
+    ldpc_clock_gate u_data_gate (
+      .clk        (clk),
+      .enable     ((data_window && column_select[c]) || rst),
+      .test_enable(scan_en),
+      .gated_clk  (data_clk[c])
+    );
+
+    // interleave the tracks: lane x of track N is codeword bit 2x + N of the beat
+    always_ff @(posedge data_clk[c]) begin
+      for (int x = 0; x < 24; x++) begin
+        ld_data[c][12*x +: 6] <= head0[6*x +: 6];
+        ld_data[c][12*x + 6 +: 6] <= head1[6*x +: 6];
+      end
     end
   end
 
@@ -218,7 +236,7 @@ module ldpc_load (
     if (reset_edges != 3'd4) begin
       reset_edges <= rst ? reset_edges + 3'd1 : 3'd0;
     end else if (!rst) begin
-      assert (!pop_pair || (head0_valid && head1_valid && (loading || store_free)));
+      assert (!pop_pair || (data_window && column_select != 3'd0));
     end
   end
 
