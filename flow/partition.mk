@@ -90,11 +90,10 @@ $(eval $(call partition_stage,global_route,4_cts.odb,5_1_global_route.odb,flow/l
 # Detailed route
 $(eval $(call partition_stage,route,5_1_global_route.odb,5_2_route.odb,flow/lib/detail_route.tcl))
 
-# Setup repair by threshold-voltage swaps on the routed database
-$(eval $(call partition_stage,eco,5_2_route.odb,5_2_eco_swaps.tsv,flow/lib/eco.tcl,flow/lib/eco_apply.tcl))
-
-$(PARTITION_BUILD)/5_2_eco.odb: $(PARTITION_BUILD)/5_2_eco_swaps.tsv
-	$(PARTITION_OPENROAD) flow/lib/eco_apply.tcl 2>&1 | tee $(PARTITION_BUILD)/logs/5_2_eco_apply.log
+# Extraction of the routed wires, then slew, setup, hold and clock repair with new cells
+$(eval $(call partition_stage,extract,5_2_route.odb,5_2_extract.spef,flow/lib/extract.tcl))
+$(eval $(call partition_stage,eco,5_2_extract.spef,5_2_eco.odb,flow/lib/eco_cells.tcl,$(PARTITION_BUILD)/5_2_route.odb \
+	$(PARTITION_BLOCK_DIR)/clock_balance.tcl flow/lib/scan_hold.tcl))
 
 # Filler and decap cells, and the placement, antenna and supply checks
 $(eval $(call partition_stage,fill,5_2_eco.odb,5_3_fill.odb,flow/lib/fill.tcl))

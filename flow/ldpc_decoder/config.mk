@@ -42,11 +42,11 @@ SCAN_CHAINS = 8
 # Placement
 PLACE_DENSITY = 0.55
 # Spine buses whose launching registers are fixed by column before placement
-# None for now: fixing the load bus and sequencer registers (ld seq) cut the load bus's worst path from
-# -53.6 to +91.7 ps, but pulled the load FIFOs into the spine and took the unload's capture paths to
-# -331 ps after the clock tree. A broadcast register cannot stand within 250 um of all six partitions, so
-# the load bus needs a copy of its registers per column in the RTL first.
-PLACED_BUSES =
+# The load unit drives one copy of the load bus for each partition column, and each copy's registers stand
+# between that column's two partitions. Fixing the single broadcast registers (ld seq) had cut the load bus's
+# worst path from -53.6 to +91.7 ps but took the unload's capture paths to -331 ps after the clock tree, since
+# one place had to serve all six partitions.
+PLACED_BUSES = ld
 # Buffer that each south pin's net meets at the top of its channel
 SOUTH_PIN_BUFFER = BUFx4_ASAP7_75t_R
 
@@ -80,6 +80,15 @@ HOLD_MAX_BUFFER_PERCENT = 30
 # Delay cell in front of scan inputs that miss hold, and its delay at the fast corner
 SCAN_HOLD_BUFFER = HB4xp67_ASAP7_75t_R
 SCAN_HOLD_STEP_PS = 30
+
+# ECO on the routed database (flow/lib/eco_cells.tcl): no balance or SLVT,
+# and every signal net routed again, as in the ECO that the records show.
+ECO_CLOCK_BALANCE = 0
+ECO_ALLOW_SLVT = 0
+ECO_REROUTE_ALL = 1
+# The ECO's global route has the first route's limits: 100 congestion iterations and no overflow left
+GLOBAL_ROUTE_ITERATIONS = 100
+GLOBAL_ROUTE_ALLOW_CONGESTION = 0
 
 # Routing
 ROUTING_LAYER_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15

@@ -3,7 +3,8 @@
 # Each tap, gate clone or matching buffer and leaf whose sinks arrive on
 # average more than the tolerance from the median sink steps one size up or
 # down, top down; SRAM leaves aim the lead ahead of it. The caller sets
-# balance_parasitics to the estimate that its stage can make.
+# balance_parasitics to the estimate that its stage can make, or to an empty
+# string where the wires are extracted and a size change keeps them.
 
 proc subtree_sinks {inst} {
   set output [expr {[$inst findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
@@ -70,6 +71,22 @@ proc balance_level {pattern sizes tolerance_ps} {
       incr down
     }
   }
-  estimate_parasitics $::balance_parasitics
+  if {$::balance_parasitics ne ""} {
+    estimate_parasitics $::balance_parasitics
+  }
   puts [format "clock_tree: %s against a median of %.1f ps, %d up and %d down" $pattern $median $up $down]
+}
+
+# eco_clock_balance: balances the routed tree on its extracted wires
+# On routes, the leaves in the streets between SRAM columns come out late
+# (routing record, designed clock tree). Sizing keeps every wire, so the
+# extracted parasitics stay valid; the ECO then places the resized cells.
+proc eco_clock_balance {} {
+  set ::balance_parasitics ""
+  foreach round {1 2 3} {
+    balance_level clktap_* $::env(CLOCK_TAP_SIZES) $::env(CLOCK_BALANCE_TOLERANCE_PS)
+    balance_level clkgate_* $::env(CLOCK_GATE_SIZES) $::env(CLOCK_BALANCE_TOLERANCE_PS)
+    balance_level clkmatch_* $::env(CLOCK_MATCH_SIZES) $::env(CLOCK_BALANCE_TOLERANCE_PS)
+    balance_level clkleaf_* $::env(CLOCK_LEAF_SIZES) $::env(CLOCK_BALANCE_TOLERANCE_PS)
+  }
 }

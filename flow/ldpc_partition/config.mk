@@ -23,6 +23,11 @@ MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_L A Y
 CORE_UTILIZATION = 52
 WIDTH_OVER_HEIGHT_UM = 45
 MACRO_HALO_UM = 2.16
+# Stacked SRAMs stand this far apart: abutted, the router's wire to the upper
+# macro's lowest pin (rdata[0], at its bottom edge on M4) broke M4 spacing to
+# the lower macro's obstruction. 2.16 um keeps every edge on the row, site and
+# track grids and is less than two halos, so no row opens in the gap.
+SRAM_STACK_GAP_UM = 2.16
 STREET_MIN_UM = 10
 PIN_LAYERS = M3 M5
 MIN_ROUTING_LAYER = M2
@@ -65,11 +70,22 @@ SCAN_HOLD_BUFFER = HB4xp67_ASAP7_75t_R
 SCAN_HOLD_STEP_PS = 30
 HOLD_MAX_BUFFER_PERCENT = 30
 
+# ECO on the routed database (flow/lib/eco_cells.tcl): balance the tree on
+# its extracted wires, allow SLVT for routed paths, and route every signal net
+# again. With the unchanged nets' wires kept, the detailed router stopped in
+# its first pass on a pin without an access point (DRT-1231) of a net that
+# the repair had not touched.
+ECO_CLOCK_BALANCE = 1
+ECO_ALLOW_SLVT = 1
+ECO_REROUTE_ALL = 1
+
 # Routing
 # Global routing stops after 15 congestion iterations: past that, each took
 # three minutes and more without clearing the last overflow. Repairing on
 # routes with overflow left stalls in incremental rerouting, so it is off.
 GLOBAL_ROUTE_ITERATIONS = 15
+# The router may end with overflow, which the congestion report shows and the detailed router meets
+GLOBAL_ROUTE_ALLOW_CONGESTION = 1
 GLOBAL_ROUTE_BALANCE = 0
 GLOBAL_ROUTE_REPAIR = 0
 # M2 and M3 carry the rotators' dense local wiring, so they keep more spare tracks.

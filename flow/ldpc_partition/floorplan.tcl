@@ -119,7 +119,7 @@ foreach column $columns index [lsearch -all $columns *] {
   set y $margin
   foreach inst $stack {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-    set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
+    set y [expr {$y + [microns [[$inst getMaster] getHeight]] + $::env(SRAM_STACK_GAP_UM)}]
   }
   set x [expr {$x + [column_width $column]}]
   if {$index % 2 == 0} {

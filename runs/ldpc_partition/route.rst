@@ -2,8 +2,9 @@ Routing of ldpc_partition
 =========================
 
 ``make partition-global-route`` routes the clock-tree database globally, ``make partition-route`` routes
-it in detail from the saved guides, ``make partition-eco`` repairs setup on the routed database and ``make
-partition-fill`` fills the rows. Timing is at both corners with both loaded.
+it in detail from the saved guides, ``make partition-eco`` extracts the routed wires and repairs the clock,
+slew, setup and hold on them with new cells, and ``make partition-fill`` fills the rows. Timing is at both
+corners with both loaded.
 
 Global route
 ------------
@@ -216,3 +217,73 @@ depth 6 to 8) into the phase-2 rotator and from ``u_bist.active`` into SRAM writ
 not repaired on routes since its global-route repair is off. A routed ECO with new cells, like the top's,
 is the next step.
 
+
+Stacked SRAMs apart
+-------------------
+
+The stacked SRAMs now stand 2.16 um apart (``SRAM_STACK_GAP_UM``), which keeps every macro edge on the row,
+site and track grids and is less than two halos, so no row opens between them. Detailed route run 7 routed
+the new floorplan (build folder build/p8, flow of this commit, new partition grid, 7 threads) in 51 minutes
+at a 23.9 GB peak and left no violation::
+
+   [INFO DRT-0199]   Number of violations = 50797.
+   [INFO DRT-0199]   Number of violations = 11333.
+   [INFO DRT-0199]   Number of violations = 9670.
+   [INFO DRT-0199]   Number of violations = 651.
+   [INFO DRT-0199]   Number of violations = 93.
+   [INFO DRT-0199]   Number of violations = 8.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 05:37:52, elapsed time = 00:51:28, memory = 21767.98 (MB), peak = 23929.88 (MB)
+
+Its global route (run 7) ended its 15 congestion iterations with 126 overflows (38 on M3, 86 on M5), against
+182 in run 6. With the extracted wires the route read setup -334.6 ps and hold -73.7 ps (run 6: -296.3 ps and
+-19.7 ps), with 1,882 slew violations.
+
+Cell ECO
+--------
+
+The ECO stage now works with new cells (flow/lib/eco_cells.tcl, shared with the top). A session of its own
+extracts the routed wires first, since extraction drops the router's patches from the database in memory.
+The stage then balances the tree on the extracted wires by sizing (``ECO_CLOCK_BALANCE``), repairs slew,
+setup (SLVT allowed, ``ECO_ALLOW_SLVT``) and hold, legalizes the new and resized cells alone, routes the
+changed nets globally and routes in detail. Its trials on detailed route run 6 (build folder build/p7e, 4
+threads):
+
+=====  ==========================================  ==========================================
+Run    Result                                      Cause and fix
+=====  ==========================================  ==========================================
+1      stopped in legalization (DPL-0033): an      the balance resized a fixed cell; a resized
+       SRAM's clock leaf, fixed beside its pin,    fixed cell is now free for legalization and
+       overlapped a cell once resized              fixed again after it
+2      stopped by hand after 45 minutes in the     ``global_route -end_incremental`` takes 50
+       incremental global route                    congestion iterations and no overflow unless
+                                                   told otherwise; it now gets the block's limits
+                                                   (``GLOBAL_ROUTE_ITERATIONS``,
+                                                   ``GLOBAL_ROUTE_ALLOW_CONGESTION``)
+3      incremental global route in 15 minutes;     the router needs access to pins of nets that
+       detailed route stopped after 4 minutes      it rips up near the changes; the partition
+       with DRT-1231 on                            now routes every signal net again
+       ``u_messages.new_message[393]``, a pin of   (``ECO_REROUTE_ALL``), as the top does
+       an untouched net
+=====  ==========================================  ==========================================
+
+Run 3's repair, on the estimate for new nets (``5_2_eco.log``)::
+
+   5_2_eco_before: wns -296.3 ps, tns -13784.3 ps
+   5_2_eco_before: hold wns -19.7 ps, tns -113.0 ps
+   5_2_eco_before: 1922 slew, 18 capacitance and 0 fanout violations
+   5_2_eco_after_balance slow: 23620 flops 256.6 / 280.1 / 306.9 / 357.9 / 378.6 ps (min, 1%, median, 99%, max), 12 SRAMs 293.6 to 343.8 ps
+   [INFO RSZ-0038] Inserted 324 buffers in 375 nets.
+   5_2_eco_after_setup_repair: wns 0.5 ps, tns 0.0 ps
+   [INFO RSZ-0032] Inserted 2223 hold buffers.
+   5_2_eco_estimate: hold wns 10.0 ps, tns 0.0 ps
+
+The balance on routed wires took the spread from 249.7 to 388.9 ps to 256.6 to 378.6 ps. The late tail sits
+in the 43 um street between the first two SRAM column pairs: the 400 latest flops all lie at x = 45 to 74 um
+and y = 13 to 56 um, on leaves of clock gates 32 and 36 under the two south-west taps. Their leaf nets run
+through the street's crowded M3 and M5, and sizing cannot take out their wire delay.
+
+The long setup paths have the same cause. The worst path of run 6 ends on a 52.6 fF net from an ``OA21x2`` at
+(182.1, 35.1) um in a street to its flop at (181.9, 126.4) um; the router took it down to the die's edge,
+east to x = 236 um and back, almost all on M2 and M3, for an 800 ps slew at the flop.

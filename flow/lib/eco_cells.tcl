@@ -1,8 +1,12 @@
-# ldpc_decoder ECO stage: slew, setup and hold repair on the routed database
-# The routed top misses hold on scan inputs between units whose clocks arrive
-# far apart, and slew on long nets, and the flow repairs neither after global
-# route. This stage repairs them with the extracted wires, places only the new
-# and resized cells, and routes the block again from updated guides.
+# ECO stage: slew, setup and hold repair with new cells on the routed database
+# The routed wires are slower than the estimates that the earlier stages
+# repaired against: long nets detour, and clock leaves in crowded streets
+# arrive late. This stage times the extracted wires, balances the clock tree
+# again where the block has a balance (ECO_CLOCK_BALANCE), repairs slew, setup
+# and hold, places only the new and resized cells, and routes the nets that
+# changed. With ECO_REROUTE_ALL set, every signal net is routed again.
+# The extraction ran in a session of its own (extract.tcl), since extraction
+# drops the router's patches from the database in memory.
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan_hold.tcl
@@ -21,14 +25,19 @@ if {![grt::have_routes]} {
   error "eco: 5_2_route.odb holds no global routes"
 }
 
+# read_spef_corners: reads a SPEF at both corners
+proc read_spef_corners {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
 # read_extracted: extracts the wires and reads them at both corners
 proc read_extracted {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   set spef [file join $::env(RESULTS_DIR) $name.spef]
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  read_spef_corners $spef
 }
 
 # report_electrical: writes the slew, capacitance and fanout violators to a report and prints their counts
@@ -40,7 +49,7 @@ proc report_electrical {name} {
 }
 
 # Time the routed wires
-read_extracted 5_2_route
+read_spef_corners [file join $::env(RESULTS_DIR) 5_2_extract.spef]
 report_slack 5_2_eco_before 50
 report_hold 5_2_eco_before 50
 report_electrical 5_2_eco_before
@@ -78,6 +87,19 @@ proc retime_tree {} {
   sta::worst_slack_cmd max
 }
 global_route -start_incremental
+if {$::env(ECO_CLOCK_BALANCE)} {
+  source [block_file clock_balance.tcl]
+  eco_clock_balance
+  report_latency 5_2_eco_after_balance
+}
+# SLVT is barred from synthesis and repair elsewhere, and allowed here where a
+# block's settings allow it, so that it goes only where a routed path needs it.
+if {$::env(ECO_ALLOW_SLVT)} {
+  unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*} {
+    set_dont_use [get_lib_cells */$pattern]
+  }
+}
 repair_design
 report_electrical 5_2_eco_after_design_repair
 repair_timing -setup -repair_tns 100
@@ -88,8 +110,11 @@ report_slack 5_2_eco_estimate 50
 report_hold 5_2_eco_estimate 50
 
 # Legalize the new and resized cells alone
-# Unchanged cells are locked around the placer, and placed again after it.
+# Unchanged cells are locked around the placer, and placed again after it. A
+# fixed cell that was resized (an SRAM's clock leaf beside its pin) may move
+# for legalization, and is fixed again after it.
 set locked {}
+set freed {}
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
@@ -100,6 +125,10 @@ foreach inst [$block getInsts] {
   }
   if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
     incr resized
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+      lappend freed $inst
+    }
     continue
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -110,6 +139,9 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $freed {
+  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 global_connect
@@ -141,13 +173,26 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $moved] cells new, resized or moved; $changed_nets nets changed"
 
-# Clear every signal wire and keep the guides
-# The detailed router takes up every net that has guides. With the unchanged
-# nets' wires kept, its first pass stood at 5.4 million violations at 80%,
-# against 19,868 in the block's first route, so every net is routed again.
+# Clear the wires of the changed nets, or of every signal net
+# The detailed router takes up every net without wires. On the top, whose
+# database was once saved after extraction, the kept wires had lost their
+# patches and its first pass stood at 5.4 million violations, so that block
+# routes every net again (ECO_REROUTE_ALL).
 set cleared 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {$::env(ECO_REROUTE_ALL) || ![dict exists $nets_before $name] ||
+    [dict get $nets_before $name] ne [pin_list $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed || [dict exists $moved [[$iterm getInst] getName]]} {
+      set changed 1
+      break
+    }
+  }
+  if {$changed} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
@@ -156,7 +201,15 @@ puts "eco: wires of $cleared nets cleared"
 
 # Route
 set congestion [file join $::env(REPORTS_DIR) 5_2_eco_congestion.rpt]
-if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
+# Left to itself, -end_incremental runs 50 congestion iterations and fails on
+# any overflow left, whatever the block's first route allowed (an ECO on the
+# partition had run 45 minutes there), so the block's own limits are passed.
+set route_options [list -end_incremental -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
+  -congestion_report_file $congestion]
+if {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION)} {
+  lappend route_options -allow_congestion
+}
+if {[catch {global_route {*}$route_options} message]} {
   save_stage 5_2_eco_failed.odb
   error "eco: global route after repair: $message, see $congestion"
 }
