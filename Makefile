@@ -8,6 +8,7 @@ include flow/partition.mk
 -include flow/top.mk
 -include flow/checks.mk
 -include flow/sta_checks.mk
+include flow/handoff.mk
 
 # Continuous integration
 # Coverage runs at both levels from RTL freeze on.

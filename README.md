@@ -19,7 +19,8 @@ grids are in runs/ (`ir_vdd.png` and `ir_vss.png` beside each level's records, `
 The design is described in [doc/specification.rst](doc/specification.rst) (code, algorithm, units,
 partition interface, memories, floorplan and budgets) and [doc/interface.rst](doc/interface.rst) (ports,
 register ring, resets). The review findings are in [doc/design_review.rst](doc/design_review.rst) and the
-test plan in [doc/verification.rst](doc/verification.rst).
+test plan in [doc/verification.rst](doc/verification.rst). The integration guide for the chip, with the views
+that `make handoff` collects, is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -142,6 +143,7 @@ Verilog, KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 | `make four-state` | four-state reset simulation of both levels in Icarus |
 | `make flat-timing`, `make clock-insertion LEVEL=...`, `make slvt-share`, `make ir-combined`, `make ir-spread` | flat timing, insertion and skew, SLVT share and utilization, combined IR, the top's drop with spread partition currents (doc/checks.rst) |
 | `make ir-maps` | drop maps of both rails at each level from the sign-off runs' ir folders, into build/sta/ir |
+| `make handoff` | copies the final GDS, netlists and SPEF of both levels, the partition's LEF and Liberty per corner and an SDC per mode into build/handoff with a manifest, building nothing (doc/integration.rst) |
 | `python3 tests/gen_cases.py` | regenerates the test cases in tests/cases/ from the reference model |
 
 Results go to build/, which is best made a link to a folder under /var/cache.
