@@ -479,7 +479,7 @@ Surviving mutants
 -----------------
 
 The sign-off mutation run on ``ldpc_decoder`` catches 29 of 30 drawn mutants and 18 of 20 control mutants,
-and leaves three survivors: 18, 101 and 108. None of them changes anything that can be seen at the ports or
+and leaves three survivors: 19, 101 and 108. None of them changes anything that can be seen at the ports or
 in the ring registers with fault-free memories, so no check is written for them. The table also gives three mutants that the runs now catch, each through a result that the
 interface specification defines. The numbers are those of the sign-off mutant list.
 
@@ -505,7 +505,7 @@ interface specification defines. The numbers are those of the sign-off mutant li
    * - 0
      - the read-write phase flag of the March C- controller in partition 0 is inverted
      - Caught in ``bist``. The BIST from idle reports all 12 fail bits of partition 0.
-   * - 18
+   * - 19
      - the compare of edge-sign SRAM 9 in partition 5 never arms while the core is out of reset
      - Not caught. The fail bit of that SRAM (BIST capture bit 71) can no longer be set, but a fault-free
        SRAM leaves it at 0 anyway.
@@ -519,16 +519,17 @@ interface specification defines. The numbers are those of the sign-off mutant li
        reset, which reaches the top's syndrome unit while the top is still in reset, one cycle ahead of the
        partitions. After that the beat valid follows its input, which the reset has cleared.
 
-Note that mutants 18 and 101 act only on the BIST fail path, so only a faulty SRAM can show them. The bench
+Note that mutants 19 and 101 act only on the BIST fail path, so only a faulty SRAM can show them. The bench
 cannot plant such a fault. The sign-off design check rejects every reference from the bench into the
 design, and the mutation runs simulate a flattened netlist, in which the instance paths of the SRAM models
 do not exist, so a bench with such references does not build there. Catching them needs a fault input that
 the bench can set without naming instances inside the design.
 
-The sign-off mutation run on ``ldpc_partition`` places its mutants in ``u_partition_0`` of the top bench and
-in the partition testbench. It catches 26 of the 30 drawn mutants (the bar is 26) and 17 of the 20 control
-mutants (the bar is 14). The table gives every mutant that survived the runs ``workload`` and ``bist`` alone,
-with the run that now catches it or the reason why none can.
+The sign-off mutation run on ``ldpc_partition`` puts each mutant into all six partitions of the top bench,
+because the mutated module replaces every instance, and into the partition testbench. It catches 26 of the
+30 drawn mutants (the bar is 26) and 17 of the 20 control mutants (the bar is 14). The table gives every
+mutant that survived the runs ``workload`` and ``bist`` alone, with the run that now catches it or the reason
+why none can.
 
 .. list-table::
    :header-rows: 1
@@ -555,8 +556,9 @@ with the run that now catches it or the reason why none can.
    * - 20, 98 (control)
      - the write queue's busy flag misses entry 2 (20), or is always 0 (98)
      - Caught in every run of the partition testbench (busy). An iteration makes 126 writes, so its last
-       write sits in entry 2 and is reported after ``hz_busy`` has fallen. The top cannot see either,
-       because all six partitions decode the same layers and the other five hold the busy up.
+       write sits in entry 2 and is reported after ``hz_busy`` has fallen. The top cannot see either. Its
+       sequencer also waits for the last iteration's syndrome result, or for eight cycles after a cancel,
+       and no run of the top bench fails with the mutant in all six partitions.
    * - 3
      - one bit of the phase-1 message select of lane group 1 takes word 0 in the wrong groups; the bit is
        R2 bit 5 of lane 11
@@ -594,9 +596,38 @@ with the run that now catches it or the reason why none can.
        delayed, and the specification gives no cycle for a write beyond its order and the bound
        ``A + 7``.
 
-Note that a release counts the design's own bench alone, which catches 23 of 30 and 15 of 20 (76.7% and
-75%). Mutants 3, 6, 20, 96 and 98 show only at the partition's pins, so the partition misses the release bar
-for as long as its design description names the top bench.
+A release counts the design's own bench alone. For the partition that is the top bench with the runs
+``workload``, ``bist``, ``limits`` and ``core_reset``, and the partition then misses the bar for the full draw.
+
+==============================================  ==========  ==============  ======
+Benches counted                                 All, of 30  Control, of 20  Result
+==============================================  ==========  ==============  ======
+top bench, four runs, and partition testbench   26          17              pass
+top bench, four runs (release)                  23          15              fail
+top bench, all twelve runs                      23          15              fail
+==============================================  ==========  ==============  ======
+
+The last row comes from the survivors of the release run. Each of the twelve was repeated with the eight
+runs that the partition's design description does not list (``clean``, ``noise``, ``ring``, ``hazard``,
+``backpressure``, ``ring_reset``, ``sched_during_load`` and ``reset_handshake``), and all 96 runs passed.
+You can repeat one with the command in ``mutants/runs/NUMBER.log.cmd`` of the mutation run's output, with
+its ``+test=`` changed.
+
+The seven survivors of the full draw change nothing at the top's ports or in its ring registers, so no run
+or check of the top bench can catch them:
+
+- 3 changes R2 bit 5, and the top's merge caps every message at 31.
+- 6 changes ``cfg_rvalid`` only while the partition is in reset. The top's executor is then in reset or
+  runs the schedule loader, and it takes a read answer only while a SCHED read waits.
+- 7 and 24 change ``sy_flip`` and ``pm_data`` only in cycles without their valid, and the top reads them
+  only with it.
+- 15 and 16 change an SRAM's read register outside the cycle after a read, and the partition takes read
+  data only in that cycle.
+- 20 lowers ``hz_busy`` one write early, which the sequencer's other end conditions cover.
+
+The partition testbench catches 3, 6 and 20 at the partition's pins. The release bar for the partition is
+therefore met only when a bench at its pins counts as the design's bench. The control bar is met by the top
+bench alone.
 
 Own checks
 ----------
