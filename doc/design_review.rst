@@ -225,7 +225,9 @@ cause and judged at placement or global route before the next detailed route.
        places. 321 top clock pins broke the 60 ps slew limit at TT.
      - high
      - A width that the rule deck allows, shorter stages or stronger drivers on the lowest-resistance layer
-       that the top routes, and leaf trees within the slew limit.
+       that the top routes, and leaf trees within the slew limit. The 160 nm rule that the deck allows
+       stopped the global router (GRT-0228) and is off; with BUFx16f stages at minimum width the trunk
+       reaches the partition pins at 318.3 ps at SS on placement.
      - sign-off ``drc`` and ``clocks`` at the top; ``make clock-insertion LEVEL=top``
    * - L3
      - The top's drop was 6.32% on VDD against 1.8% with no diagnosis of where it is lost, and the combined
@@ -240,7 +242,10 @@ cause and judged at placement or global route before the next detailed route.
        port budget assumes spine registers within 250 um of its pins.
      - high
      - Drivers of each spine bus placed by column, or a register stage per column, so that the assumption
-       holds for every bus (``ld_*``, ``mg_*``, ``pm_*``, ``sy_*``, ``ul_*``, ``seq_*``).
+       holds for every bus (``ld_*``, ``mg_*``, ``pm_*``, ``sy_*``, ``ul_*``, ``seq_*``). The load bus now
+       has a copy of its registers per column, placed between the column's partitions (53 um from their
+       pins); the paths into the east copy from the load FIFOs then missed by 231.8 ps after detail
+       placement, so the copies' place between their pins and their fan-in is still being set.
      - ``make flat-timing``
    * - L5
      - The top's scan inputs missed setup by 311.8 ps in func mode, running from the south edge to the
@@ -254,8 +259,8 @@ cause and judged at placement or global route before the next detailed route.
      - medium
      - Fewer pads and hold cells (L1), and a gap between the stacked SRAMs or a blockage at their
        ``rdata[0]`` pins.
-     - the partition's detailed route run 6 (24.0 GB peak, so the memory part is met); sign-off ``routing``
-       (the 6 markers stay)
+     - the partition's detailed route run 6 (24.0 GB peak, so the memory part is met); detailed route run 7
+       with the stacked SRAMs 2.16 um apart ends with no violation; sign-off ``routing``
    * - L7
      - ``make slvt-share`` held the routed partition (56.23%) to the 50 to 54% meant for the RTL-freeze netlist
        in the fixed outline.

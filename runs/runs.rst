@@ -319,3 +319,43 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - 6 (routing)
      - not read
      - ldpc_partition/route.rst
+   * - global route 7
+     - ldpc_partition
+     - global route, stacked SRAMs 2.16 um apart, new grid (build/p8)
+     - -450.1
+     - -46,991
+     - -76.7
+     - 126
+     - n/a
+     - not read
+     - ldpc_partition/route.rst
+   * - detailed route 7
+     - ldpc_partition
+     - detailed route of global route 7, extracted
+     - -334.6
+     - -36,007
+     - -73.7
+     - n/a
+     - 0
+     - not read
+     - ldpc_partition/route.rst
+   * - ECO trial 3
+     - ldpc_partition
+     - cell ECO on detailed route 6, stopped in its detailed route (DRT-1231); figures are the repair's estimate
+     - +0.5
+     - 0
+     - +10.0
+     - n/a
+     - not routed
+     - not read
+     - ldpc_partition/route.rst
+   * - clock tree t8
+     - ldpc_decoder
+     - clock tree with the load bus copies placed by column and the trunk at minimum width (build/t8)
+     - -289.8
+     - -76,115
+     - -75.1
+     - not routed
+     - not routed
+     - not read
+     - ldpc_decoder/closure.rst

@@ -261,11 +261,21 @@ foreach layer $ndr_layers {
   lappend widths [$layer getName] $::env(TRUNK_WIDTH_UM)
   lappend spacings [$layer getName] $::env(TRUNK_SPACING_UM)
 }
-create_ndr -name trunk_wide -width $widths -spacing $spacings
-foreach net $trunk_nets {
-  assign_ndr -ndr trunk_wide -net [$net getName]
+# widen_net: gives a clock net the trunk's rule, where the block's settings widen the trunk
+proc widen_net {net} {
+  if {$::env(TRUNK_WIDE)} {
+    assign_ndr -ndr trunk_wide -net [$net getName]
+  }
 }
-puts "clock_tree: trunk nets get width $widths and spacing $spacings um"
+if {$::env(TRUNK_WIDE)} {
+  create_ndr -name trunk_wide -width $widths -spacing $spacings
+  puts "clock_tree: trunk nets get width $widths and spacing $spacings um"
+} else {
+  puts "clock_tree: trunk nets keep the minimum width"
+}
+foreach net $trunk_nets {
+  widen_net $net
+}
 
 # Sort the ring clock's sinks
 # The ring clock reaches no partition, so its registers are balanced among themselves on a tree of their own.
@@ -339,7 +349,7 @@ foreach point $points {
 }
 set ring_root $net
 foreach net $ring_trunk_nets {
-  assign_ndr -ndr trunk_wide -net [$net getName]
+  widen_net $net
 }
 puts [format "clock_tree: ring trunk of %d %s from x = %.1f um up the channel at x = %.1f um to x = %.1f um" \
   [llength $points] $::env(TRUNK_BUFFER) $port_x $channel_x $ring_x]
@@ -541,7 +551,8 @@ foreach {direction layer} {h M6 v M7} {
     error "clock_tree: the kit's setRC.tcl gives no RC for $layer"
   }
   set min_width [ord::dbu_to_microns [[$tech findLayer $layer] getWidth]]
-  lappend wire_rc -${direction}_resistance [expr {$res * $min_width / $::env(TRUNK_WIDTH_UM)}] \
+  set width [expr {$::env(TRUNK_WIDE) ? $::env(TRUNK_WIDTH_UM) : $min_width}]
+  lappend wire_rc -${direction}_resistance [expr {$res * $min_width / $width}] \
     -${direction}_capacitance $cap
 }
 set_wire_rc -clock {*}$wire_rc
@@ -563,8 +574,8 @@ proc widen_clock_nets {} {
         break
       }
     }
-    if {!$leaf} {
-      assign_ndr -ndr trunk_wide -net [$net getName]
+    if {!$leaf && $::env(TRUNK_WIDE)} {
+      widen_net $net
       incr widened
     }
   }

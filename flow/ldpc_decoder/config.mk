@@ -62,6 +62,10 @@ TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 TRUNK_REPEATER_UM = 150
 TRUNK_WIDTH_UM = 0.160
 TRUNK_SPACING_UM = 0.072
+# The wide rule is off: on the 524 clock nets above the leaves it stopped the global router at once with
+# GRT-0228 (an edge's usage read 65451, a count wrapped below zero), and at 0.096 um it had not converged after
+# 17 congestion iterations, where the same database without any rule routed after 6.
+TRUNK_WIDE = 0
 CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 CLOCK_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 CLOCK_ROOT_BUFFER = BUFx12_ASAP7_75t_SL

@@ -208,3 +208,38 @@ same ``3_1_global_place: wns -821.8 ps`` as the finished database. The floorplan
 the last edit of the block's setup script, which added procedures that the floorplan does not call.
 
 The RTL copies of the load registers were not made, and no timing exception was added.
+
+Load bus copies and the trunk's width rule
+------------------------------------------
+
+Build folder build/t8 ran the top from synthesis of the current RTL (load bus copies and the G1 fix) with
+``PLACED_BUSES = ld``, 4 threads, on the partition views of its sign-off run 5 (copied to build/pv5). Each
+copy's registers now stand 53 um (median) from the pins they drive, against 250 um that the port budget
+allows. The paths into them come from the load FIFOs at the west end, up to 550 um away behind an 8-entry
+read multiplexer, and ``ld_valid`` comes after 25 levels of load control:
+
+=========================================  =========================  =========================
+Stage                                      WNS, TNS (SS, flow mode)   Worst path
+=========================================  =========================  =========================
+detail placement, no bus register placed   -160.0 ps, -1.4 ns         (build/t7, for comparison)
+detail placement, copies at their pins     -231.8 ps, -57.6 ns        FIFO read pointer to ``ld_valid[2]``
+clock tree                                 -289.8 ps, -76.1 ns        ``scan_in[29]`` into partition 3;
+                                                                      load paths at -211.1 ps
+=========================================  =========================  =========================
+
+The copies must stand between their pins and their fan-in instead, as far from the pins as the budget
+allows. That placement is not yet in the flow.
+
+The 160 nm trunk rule, given to the 524 clock nets above the leaves, stopped global routing at once::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (49, 487) usage=65451 limit=3300
+
+The usage reads as a count wrapped below zero at the spine's west end. On the same clock-stage database,
+with every non-default rule taken off, global routing reached no overflow after 6 congestion iterations;
+with 96 nm on the same nets it had not after 17, and was stopped. The flow now leaves the trunk at minimum
+width (``TRUNK_WIDE = 0``), and its BUFx16f stages reach the partition pins at 318.3 ps at SS on placement,
+against 236 ps with the wide rule and the 265 ps budget. The clock stage ran again on that setting; its
+global route, with the tree builder's own rules left on its nets, had not converged after 22 congestion
+iterations (about 20 minutes) and was stopped to free the machine for the partition. The top was not routed.
+
+Not checked: routing, extraction and everything after them at the top, the typical corner and the shift mode.
