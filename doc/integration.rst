@@ -244,8 +244,13 @@ comes on top of the 3%.
      - 0.78%
      - 0.69%
      - partition sign-off run 5
+   * - partition, new grid, routed
+     - 0.82%
+     - 2.19%
+     - partition sign-off run 6
 
-No routed database carries the new grids yet. The top's sign-off ir check reads 6.32% and 5.53% on the
+The routed partition with the new grid reads 2.19% on VSS in the rows above the edge-sign SRAM stack, which
+need a feed of their own. The top has not been routed with its new grid. The top's sign-off ir check reads 6.32% and 5.53% on the
 first grid, because it feeds each partition's current into one node, and ``make ir-spread`` stands in for it
 (*Timing, clock and power checks*, *Top drop with spread partition currents*).
 
@@ -391,10 +396,10 @@ count the port budgets from different mean arrivals.
 Open items
 ----------
 
-The block is not signed off. The last whole sign-off runs are the partition's run 5 (SIGNOFF OPEN, 21
-checks pass) and the top's run 3 on its ECO database (SIGNOFF FAIL on two stale pending rows, since
-removed, 20 checks pass). Both ran on databases that predate the latest RTL, grids and partition clock, so
-both levels must be laid out again before the next whole run. The items below are those of the project's
+The block is not signed off. The last whole sign-off runs are the partition's run 6 (23 checks pass, with
+slack, electrical, clocks and ir open, on its detailed route run 7 without the ECO stage) and the top's run 3
+on its old ECO database (20 checks pass), which predates the latest RTL and grids, so the top must be laid
+out again before its next whole run. The items below are those of the project's
 overview (*Status*) and the sign-off pending list.
 
 .. list-table::
@@ -405,8 +410,8 @@ overview (*Status*) and the sign-off pending list.
      - State
      - Record
    * - top netlist
-     - The top has not been synthesized and laid out with the fix of review finding G1, the new trunk, scan
-       pins and grid, or the load bus copy per column. Until then its equivalence and crossing checks fail and
+     - The top is synthesized with the fix of review finding G1 and the load bus copy per column, but not
+       laid out with them or with the new grid. Until then its equivalence and crossing checks fail and
        15 of 22 gate-level runs pass on its old netlist.
      - *Gavle-LDPC design review*, *Gate-level findings*
    * - partition clock
@@ -418,13 +423,13 @@ overview (*Status*) and the sign-off pending list.
      - 627.5 to 945.5 ps and 318.0 ps of skew against 595 ps and 100 ps, on the old trees.
      - *Timing, clock and power checks*
    * - partition setup and hold
-     - Setup -296.3 ps and hold -19.7 ps on the designed tree's route without an ECO. A trial ECO with new
-       cells reached +0.5 ps and +10.0 ps on its own estimate, and has not been extracted or signed off. The
-       last sign-off run read setup -161.3 ps and hold -204.7 to -213.5 ps.
+     - Sign-off run 6, without the ECO: setup -334.6 ps at SS, hold -24.1 ps at SS, -52.6 ps at TT and
+       -73.7 ps at FF. The ECO with new cells reached +0.4 ps and +10.0 ps on its own estimate on the same
+       route, and its route did not finish.
      - *Routing of ldpc_partition*
    * - partition slew
-     - 1,412 scan inputs over the slew limit and 12 flop outputs over the capacitance limit in sign-off
-       run 5.
+     - 1,879 pins over the slew limit at SS (worst 3.77 ns on the clock gate clones' SE pins) and 12
+       outputs over the capacitance limit in sign-off run 6, without the ECO.
      - *Sign-off of ldpc_partition*
    * - top setup and hold
      - After the ECO, setup -311.8 ps at SS on scan inputs and hold -58.1 ps at SS. With the new scan pins the
@@ -444,12 +449,11 @@ overview (*Status*) and the sign-off pending list.
        half of M7's tracks.
      - *Static IR drop of ldpc_decoder and ldpc_partition*
    * - partition routing
-     - 6 M4 spacing violations at the stacked SRAMs' ``rdata[0]`` pins in sign-off run 5. Detailed route
-       run 7, with the SRAMs 2.16 um apart, ended with none, and has not been through sign-off.
-     - *Routing of ldpc_partition*
+     - Met: sign-off run 6 passes routing on detailed route run 7, with the stacked SRAMs 2.16 um apart.
+     - *Sign-off of ldpc_partition*
    * - top DRC
-     - 56 M6.W.3 and 54 M7.W.3 markers on the trunk's double-width wires. The 160 nm rule that replaces it is
-       legal in the deck, and has not been routed or checked.
+     - 56 M6.W.3 and 54 M7.W.3 markers on the trunk's double-width wires in the old route. The 160 nm rule
+       stopped the global router, so the trunk is now at minimum width; not yet routed or checked.
      - *Sign-off of ldpc_decoder*
    * - partition mutants
      - The bar is met only with the partition's own testbench as an extra bench. The design's bench alone,

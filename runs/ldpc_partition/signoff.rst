@@ -55,3 +55,41 @@ gated. design, equiv and bench pass, so the netlist synthesized before the chang
 gatesim passes 8 of 8, and mutants passes with the partition testbench as an extra bench (76.7% by the
 design's own bench alone, which is what a release counts). The same six checks stay open, with the figures
 of run 4. Its DRC ran on 125 of the die's 621 windows.
+
+Run 6: designed tree, new grid, stacked SRAMs apart
+---------------------------------------------------
+
+``signoff run signoff/ldpc_partition.toml --record`` ran at 8 jobs (29 minutes) on detailed route run 7
+(designed clock tree, the grid with an M5 pair at each SRAM halo edge, stacked SRAMs 2.16 um apart), filled
+and extracted by the flow of commit ``c077164`` with the routed database standing in for the ECO stage's: that
+stage's run on the same route had spent 105 minutes in its global route, with every net to route again, when
+it was stopped to leave time for this run. Its verdict read SIGNOFF FAIL, on one item: the pending row for
+routing, which had nothing left to cover (now removed). routing itself passes, with no marker and no open,
+for the first time at this level.
+
+23 checks pass, among them gatesim (8 of 8), equiv, crossings, power (124.3 mW), drc (125 of 621 windows,
+as before) and lvs. Open, each on the pending list:
+
+==========  ====================================================================================
+Check       Result (run 5 in brackets)
+==========  ====================================================================================
+slack       setup -334.6 ps at SS, 500 endpoints (-161.3 ps, 12); hold -24.1 ps at SS, -52.6 ps at
+            TT, -73.7 ps at FF, 874 endpoints (-204.7 to -213.5 ps)
+electrical  1,879 slew violations at SS, worst 3.77 ns on the clock gate clones' SE pins; 12 outputs
+            over the capacitance limit (1,412 and 12)
+clocks      port registers up to 53.7 ps from their mean at SS, 5 of 2,139 over 50 ps (117 ps, 51);
+            166 clock pins over 60 ps of slew at TT, worst 80.3 ps (2 pins at 130 ps)
+ir          VDD 0.82% at an H-tree tap, VSS 2.19% at a clock gate clone above the edge-sign SRAM
+            stack, against 0.6% (0.78% and 0.69%)
+==========  ====================================================================================
+
+Without the ECO the route keeps every miss that the routed wires add to the clock stage's repair. The setup
+misses run from SRAM reads into the BIST's fail registers and through the phase-2 front end, and the hold
+misses from the phase-1 to the phase-2 message registers at the fast corner. The SE pins of the clock gate
+clones hang on ``scan_en`` with no buffer tree, which the ECO's slew repair buffers. The ECO's own
+repair on the same route reached +0.4 ps of setup and +10.0 ps of hold on its estimate, with 353 slew
+buffers and 9,036 hold buffers (routing record, *Cell ECO*), and still needs its route.
+
+The VSS drop is new. The floorplan had read 0.46% before the stacks grew by the gap; the worst point now
+lies in the rows just above the three stacked edge-sign SRAMs, between their column and the schedule
+SRAM's, so those rows need a feed of their own in the grid.
