@@ -122,19 +122,21 @@ without derate. The latest figures are those below.
      - Run
    * - trunk, ``core_clk`` to the partition clock pins
      - 265 ps
-     - 235.8 to 236.1 ps (153.3 to 153.8 ps fast) on placement parasitics, not routed
-     - clock tree stage of *Trunk, load bus and scan inputs of ldpc_decoder*
+     - 318.3 ps at minimum width on placement parasitics, not routed (235.8 to 236.1 ps with the wide rule,
+       which stopped the global router)
+     - clock tree stage of *Trunk, load bus and scan inputs of ldpc_decoder*, *Load bus copies and the
+       trunk's width rule*
    * - partition, clock pin to any flop or SRAM
      - 290 ps
-     - 249.7 to 388.9 ps (169.4 to 295.9 ps fast)
-     - ``make clock-insertion LEVEL=partition`` on the designed tree's detailed route run 6
+     - 246.4 to 425.3 ps (168.8 to 320.6 ps fast)
+     - ``make clock-insertion LEVEL=partition`` on detailed route run 7 (partition sign-off run 6)
    * - skew inside a partition
      - 50 ps
-     - 139.2 ps (126.5 ps fast)
+     - 178.9 ps (151.8 ps fast)
      - same
    * - SRAM clock lead over its launch flops
      - 25 ps
-     - up to 53.3 ps
+     - up to 65.3 ps
      - same
    * - insertion, ``core_clk`` to any sink
      - 595 ps
@@ -145,7 +147,7 @@ without derate. The latest figures are those below.
      - 318.0 ps
      - same
 
-Every figure misses its budget except the trunk's, which has not been routed. The figures across the
+Every figure misses its budget. The figures across the
 block come from the partition's earlier tree and the old trunk, and have not been measured on the designed
 tree and the new trunk together. A trial of the partition's new ECO stage, which sizes the tree on the
 extracted wires of detailed route run 6, took its spread to 256.6 to 378.6 ps before the stage's own route
@@ -415,9 +417,10 @@ overview (*Status*) and the sign-off pending list.
        15 of 22 gate-level runs pass on its old netlist.
      - *Gavle-LDPC design review*, *Gate-level findings*
    * - partition clock
-     - 249.7 to 388.9 ps and 139.2 ps of skew against 290 ps and 50 ps, SRAM lead up to 53.3 ps against
-       25 ps. The late tail grows on routes and its cause is not yet found. The 290 ps also needs fewer or
-       faster stages.
+     - 246.4 to 425.3 ps and 178.9 ps of skew against 290 ps and 50 ps, SRAM lead up to 65.3 ps against
+       25 ps, on detailed route run 7 without the ECO's balance. The late sinks sit in the street between the
+       first two SRAM column pairs, whose leaf nets run through crowded M3 and M5. The 290 ps also needs
+       fewer or faster stages.
      - *Clock tree of ldpc_partition*
    * - clock across the block
      - 627.5 to 945.5 ps and 318.0 ps of skew against 595 ps and 100 ps, on the old trees.

@@ -88,7 +88,7 @@ commit `82f9fc6`.
 | mutants at their bars | top 29 of 30 and 18 of 20; partition with its own testbench as an extra bench (76.7% by the design's bench alone, which is all a release counts) | top `--only mutants` on commit `3f50420`; partition run 6 | met outside a release |
 | gate-level runs from random starts | partition 8 of 8; top 15 of 22 on its old routed netlist, which predates the fix of review finding G1 | partition run 6, top run 3 | open at the top until it is laid out again |
 | setup and hold in both modes at SS, TT and FF | partition setup -334.6 ps at SS, -141.8 ps at TT, -50.3 ps at FF; hold -24.1 ps at SS, -52.6 ps at TT, -73.7 ps at FF, without the ECO; top after its old ECO setup -311.8 ps at SS, hold -58.1 ps at SS | partition run 6, top run 3 | open |
-| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition: port registers within 53.7 ps of their mean (sign-off), sinks spread as below; top trunk to the partition pins 318.3 ps at SS on placement at minimum width, against 265 ps | partition run 6 and `make clock-insertion LEVEL=partition`; top build/t8 | open |
+| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition: 246.4 to 425.3 ps from its pin at SS, skew 178.9 ps, SRAM lead up to 65.3 ps, port registers within 53.7 ps of their mean (sign-off); top trunk to the partition pins 318.3 ps at SS on placement at minimum width, against 265 ps | partition run 6 and `make clock-insertion LEVEL=partition`; top build/t8 | open |
 | SLVT at most 32% of instances | 1.42% of the chip's instances | `make slvt-share` after the top's old ECO | met |
 | LLR input 450 ps, decision output 550 ps, ring 8 ns | constrained; the top's worst setup paths are scan inputs | top run 3 | open |
 | static IR at most 3% at 1.25 x virus load (2.4% combined at the virus load; 1.8% top, 0.6% partition) | partition routed with the new grid: 0.82% (VDD) and 2.19% (VSS); top: new grid 1.20% and 1.69% on its floorplan by `make ir-spread`, not routed | partition run 6; runs/ir.rst | open |
