@@ -92,8 +92,9 @@ $(eval $(call partition_stage,route,5_1_global_route.odb,5_2_route.odb,flow/lib/
 
 # Extraction of the routed wires, then slew, setup, hold and clock repair with new cells
 $(eval $(call partition_stage,extract,5_2_route.odb,5_2_extract.spef,flow/lib/extract.tcl))
-$(eval $(call partition_stage,eco,5_2_extract.spef,5_2_eco.odb,flow/lib/eco_cells.tcl,$(PARTITION_BUILD)/5_2_route.odb \
+$(eval $(call partition_stage,eco,5_2_extract.spef,5_2_eco_placed.odb,flow/lib/eco_cells.tcl,$(PARTITION_BUILD)/5_2_route.odb \
 	$(PARTITION_BLOCK_DIR)/clock_balance.tcl flow/lib/scan_hold.tcl))
+$(eval $(call partition_stage,eco_route,5_2_eco_placed.odb,5_2_eco.odb,flow/lib/eco_route.tcl))
 
 # Filler and decap cells, and the placement, antenna and supply checks
 $(eval $(call partition_stage,fill,5_2_eco.odb,5_3_fill.odb,flow/lib/fill.tcl))

@@ -85,11 +85,9 @@ HOLD_MAX_BUFFER_PERCENT = 30
 SCAN_HOLD_BUFFER = HB4xp67_ASAP7_75t_R
 SCAN_HOLD_STEP_PS = 30
 
-# ECO on the routed database (flow/lib/eco_cells.tcl): no balance or SLVT,
-# and every signal net routed again, as in the ECO that the records show.
+# ECO on the routed database (flow/lib/eco_cells.tcl): no balance or SLVT
 ECO_CLOCK_BALANCE = 0
 ECO_ALLOW_SLVT = 0
-ECO_REROUTE_ALL = 1
 # The ECO's global route has the first route's limits: 100 congestion iterations and no overflow left
 GLOBAL_ROUTE_ITERATIONS = 100
 GLOBAL_ROUTE_ALLOW_CONGESTION = 0

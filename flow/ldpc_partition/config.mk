@@ -71,13 +71,9 @@ SCAN_HOLD_STEP_PS = 30
 HOLD_MAX_BUFFER_PERCENT = 30
 
 # ECO on the routed database (flow/lib/eco_cells.tcl): balance the tree on
-# its extracted wires, allow SLVT for routed paths, and route every signal net
-# again. With the unchanged nets' wires kept, the detailed router stopped in
-# its first pass on a pin without an access point (DRT-1231) of a net that
-# the repair had not touched.
+# its extracted wires and allow SLVT for routed paths
 ECO_CLOCK_BALANCE = 1
 ECO_ALLOW_SLVT = 1
-ECO_REROUTE_ALL = 1
 
 # Routing
 # Global routing stops after 15 congestion iterations: past that, each took

@@ -3,10 +3,10 @@
 # repaired against: long nets detour, and clock leaves in crowded streets
 # arrive late. This stage times the extracted wires, balances the clock tree
 # again where the block has a balance (ECO_CLOCK_BALANCE), repairs slew, setup
-# and hold, places only the new and resized cells, and routes the nets that
-# changed. With ECO_REROUTE_ALL set, every signal net is routed again.
-# The extraction ran in a session of its own (extract.tcl), since extraction
-# drops the router's patches from the database in memory.
+# and hold, and places only the new and resized cells. eco_route.tcl then
+# routes the block again. The extraction ran in a session of its own
+# (extract.tcl), since extraction drops the router's patches from the database
+# in memory.
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan_hold.tcl
@@ -31,15 +31,6 @@ proc read_spef_corners {spef} {
   read_spef -corner fast $spef
 }
 
-# read_extracted: extracts the wires and reads them at both corners
-proc read_extracted {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set spef [file join $::env(RESULTS_DIR) $name.spef]
-  write_spef $spef
-  read_spef_corners $spef
-}
-
 # report_electrical: writes the slew, capacitance and fanout violators to a report and prints their counts
 proc report_electrical {name} {
   set report [file join $::env(REPORTS_DIR) ${name}_electrical.rpt]
@@ -54,29 +45,12 @@ report_slack 5_2_eco_before 50
 report_hold 5_2_eco_before 50
 report_electrical 5_2_eco_before
 
-# Note every cell's master and place, and every net's pins
-# pin_list: the sorted instance and terminal names on a net, ports included
-proc pin_list {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+# Note every cell's master and place
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set nets_before [$net getName] [pin_list $net]
-  }
-}
-puts "eco: [dict size $cells_before] cells and [dict size $nets_before] signal nets before repair"
+puts "eco: [dict size $cells_before] cells before repair"
 
 # Repair
 # Scan inputs are padded with delay cells first, since repair_timing weighs the
@@ -147,85 +121,17 @@ check_placement -verbose
 global_connect
 puts "eco: $added cells added and $resized resized, [llength $locked] held in place"
 
-# Count the nets whose pins changed or whose cells moved
-set moved [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne
-      [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    dict set moved $name 1
-  }
-}
-set changed_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [pin_list $net]}]
-  foreach iterm [$net getITerms] {
-    if {$changed || [dict exists $moved [[$iterm getInst] getName]]} {
-      set changed 1
-      break
-    }
-  }
-  incr changed_nets $changed
-}
-puts "eco: [dict size $moved] cells new, resized or moved; $changed_nets nets changed"
-
-# Clear the wires of the changed nets, or of every signal net
-# The detailed router takes up every net without wires. On the top, whose
-# database was once saved after extraction, the kept wires had lost their
-# patches and its first pass stood at 5.4 million violations, so that block
-# routes every net again (ECO_REROUTE_ALL).
+# Clear every signal wire and keep the placement
+# With the unchanged nets' wires kept, the detailed router stopped on a pin of
+# an untouched net without an access point (DRT-1231), and ending the
+# incremental route over every net took far longer than a first global route,
+# so eco_route.tcl routes the block afresh in a session of its own.
 set cleared 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {$::env(ECO_REROUTE_ALL) || ![dict exists $nets_before $name] ||
-    [dict get $nets_before $name] ne [pin_list $net]}]
-  foreach iterm [$net getITerms] {
-    if {$changed || [dict exists $moved [[$iterm getInst] getName]]} {
-      set changed 1
-      break
-    }
-  }
-  if {$changed} {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
 puts "eco: wires of $cleared nets cleared"
-
-# Route
-set congestion [file join $::env(REPORTS_DIR) 5_2_eco_congestion.rpt]
-# Left to itself, -end_incremental runs 50 congestion iterations and fails on
-# any overflow left, whatever the block's first route allowed (an ECO on the
-# partition had run 45 minutes there), so the block's own limits are passed.
-set route_options [list -end_incremental -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
-  -congestion_report_file $congestion]
-if {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION)} {
-  lappend route_options -allow_congestion
-}
-if {[catch {global_route {*}$route_options} message]} {
-  save_stage 5_2_eco_failed.odb
-  error "eco: global route after repair: $message, see $congestion"
-}
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_2_eco_drc.rpt] \
-  -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
-set violations [detailed_route_num_drvs]
-puts "eco: $violations routing violations left"
-
-# Save before extraction, which drops the router's patches
-save_stage 5_2_eco.odb
-if {$violations > 0} {
-  puts "eco: WARNING $violations routing violations remain, see 5_2_eco_drc.rpt"
-}
-
-# Report with the routed wires
-read_extracted 5_2_eco
-report_slack 5_2_eco 50
-report_hold 5_2_eco 50
-report_electrical 5_2_eco
+save_stage 5_2_eco_placed.odb

@@ -287,3 +287,21 @@ through the street's crowded M3 and M5, and sizing cannot take out their wire de
 The long setup paths have the same cause. The worst path of run 6 ends on a 52.6 fF net from an ``OA21x2`` at
 (182.1, 35.1) um in a street to its flop at (181.9, 126.4) um; the router took it down to the die's edge,
 east to x = 236 um and back, almost all on M2 and M3, for an 800 ps slew at the flop.
+
+On detailed route run 7 (build folder build/p8, 7 threads) the repair reached, on its estimate::
+
+   5_2_eco_before: wns -334.6 ps, tns -36006.7 ps
+   5_2_eco_before: hold wns -73.7 ps, tns -18772.1 ps
+   5_2_eco_after_balance slow: 23620 flops 255.2 / 283.8 / 313.8 / 408.1 / 416.0 ps (min, 1%, median, 99%, max), 12 SRAMs 302.7 to 398.6 ps
+   [INFO RSZ-0038] Inserted 353 buffers in 363 nets.
+   5_2_eco_after_setup_repair: wns 0.4 ps, tns 0.0 ps
+   [INFO RSZ-0032] Inserted 9036 hold buffers.
+   5_2_eco_estimate: hold wns 10.0 ps, tns 0.0 ps
+   eco: 9732 cells added and 1307 resized, 113187 held in place
+
+Its incremental global route, with every net to route again, ran 105 minutes without finishing and was
+stopped, where the stage's first global route had taken 26. The stage now saves the repaired and legalized
+database (``5_2_eco_placed.odb``) with every signal wire cleared, and a session of its own
+(flow/lib/eco_route.tcl) routes it from a fresh global route. Its first run (build folder build/p8e, 8
+threads) repeated the same repair in 10 minutes and was still in its global route's congestion passes when
+the session ended; its detailed route has not run.

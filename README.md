@@ -47,9 +47,9 @@ Since the top's run 3:
   slew, setup and hold repair, legalization of the changed cells alone, and a new route. On route 7 its
   repair reached +0.4 ps of setup and +10.0 ps of hold on its estimate, with 9,036 hold buffers, but its
   global route of every net had run 105 minutes when it was stopped to leave time for the sign-off run.
-  Keeping the unchanged nets' wires had stopped the detailed router on a pin without access (DRT-1231), and
-  the incremental global route needs the block's own iteration limit, which it now gets
-  (runs/ldpc_partition/route.rst, *Cell ECO*).
+  Keeping the unchanged nets' wires had stopped the detailed router on a pin without access (DRT-1231), so
+  the stage now clears every signal wire and a session of its own (flow/lib/eco_route.tcl) routes the
+  block afresh; that route has not yet run to its end (runs/ldpc_partition/route.rst, *Cell ECO*).
 - **G1.** The RTL fix of review finding G1 is in (commit `a8eecc5`): either reset clears both sides of every
   ring-core handshake, the core side leaves reset only after the ring side, and STATUS bit 31 reports a
   core reset. At RTL the bench, coverage, mutants and the four-state check pass. The top is synthesized with
@@ -101,10 +101,10 @@ commit `82f9fc6`.
 
 Open items, each also in signoff/pending:
 
-- The partition's ECO must run to its end on route 7. Its global route of every net took over 105 minutes
-  with incremental routing; a fresh global route, as the stage's first, took 26. Its repair estimate meets
-  setup and hold, and its slew repair buffers `scan_en` into the clock gate clones' SE pins (3.77 ns slew
-  now).
+- The partition's ECO must run to its end on route 7. Its incremental global route of every net ran over
+  105 minutes; the stage now routes afresh in a session of its own (the stage's first global route took 26
+  minutes), which has not finished yet. Its repair estimate meets setup and hold, and its slew repair
+  buffers `scan_en` into the clock gate clones' SE pins (3.77 ns slew now).
 - Partition clocks: 166 clock pins over 60 ps of slew at TT and port registers 3.7 ps over their 50 ps
   window. The sinks in the 43 um street between the first two SRAM column pairs arrive late because their
   leaf nets run through the street's crowded M3 and M5; the ECO's balance by sizing took the routed spread
