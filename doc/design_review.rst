@@ -218,7 +218,8 @@ cause and judged at placement or global route before the next detailed route.
        ungated flops and each SRAM behind an always-enabled clone of the same cell, and exactly two buffer
        levels below every clone. Chains stay stitched by location.
      - ``make clock-insertion LEVEL=partition`` on the partition's detailed route run 6: 249.7 to 388.9 ps,
-       skew 139.2 ps, SRAM lead up to 53.3 ps, so still open; the clock tree record of the partition
+       skew 139.2 ps, SRAM lead up to 53.3 ps; on route 7 (sign-off run 6, no ECO balance) 246.4 to 425.3
+       ps, 178.9 ps and 65.3 ps, so still open; the clock tree record of the partition
    * - L2
      - The top's trunk reached the partition pins at about 320 ps against 265 ps, in 139 um stages of 65 to
        78 ps, and its double-width rule (an even multiple of the minimum width) broke M6.W.3 and M7.W.3 at 110
