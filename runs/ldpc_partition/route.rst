@@ -303,5 +303,6 @@ Its incremental global route, with every net to route again, ran 105 minutes wit
 stopped, where the stage's first global route had taken 26. The stage now saves the repaired and legalized
 database (``5_2_eco_placed.odb``) with every signal wire cleared, and a session of its own
 (flow/lib/eco_route.tcl) routes it from a fresh global route. Its first run (build folder build/p8e, 8
-threads) repeated the same repair in 10 minutes and was still in its global route's congestion passes when
-the session ended; its detailed route has not run.
+threads) repeated the same repair in 10 minutes. Its fresh global route took 36 minutes, in three rounds of
+15 congestion iterations, and ended with 170 overflows (126 in the first route). Its detailed route had just
+started when the machine was freed, so no routed ECO figure exists yet.

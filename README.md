@@ -49,7 +49,8 @@ Since the top's run 3:
   global route of every net had run 105 minutes when it was stopped to leave time for the sign-off run.
   Keeping the unchanged nets' wires had stopped the detailed router on a pin without access (DRT-1231), so
   the stage now clears every signal wire and a session of its own (flow/lib/eco_route.tcl) routes the
-  block afresh; that route has not yet run to its end (runs/ldpc_partition/route.rst, *Cell ECO*).
+  block afresh. On route 7 that global route took 36 minutes (170 overflows); its detailed route has not
+  run to its end (runs/ldpc_partition/route.rst, *Cell ECO*).
 - **G1.** The RTL fix of review finding G1 is in (commit `a8eecc5`): either reset clears both sides of every
   ring-core handshake, the core side leaves reset only after the ring side, and STATUS bit 31 reports a
   core reset. At RTL the bench, coverage, mutants and the four-state check pass. The top is synthesized with
@@ -102,8 +103,8 @@ commit `82f9fc6`.
 Open items, each also in signoff/pending:
 
 - The partition's ECO must run to its end on route 7. Its incremental global route of every net ran over
-  105 minutes; the stage now routes afresh in a session of its own (the stage's first global route took 26
-  minutes), which has not finished yet. Its repair estimate meets setup and hold, and its slew repair
+  105 minutes; the stage now routes afresh in a session of its own, whose global route took 36 minutes and
+  whose detailed route has not yet run to its end. Its repair estimate meets setup and hold, and its slew repair
   buffers `scan_en` into the clock gate clones' SE pins (3.77 ns slew now).
 - Partition clocks: 166 clock pins over 60 ps of slew at TT and port registers 3.7 ps over their 50 ps
   window. The sinks in the 43 um street between the first two SRAM column pairs arrive late because their
