@@ -42,11 +42,16 @@ SCAN_CHAINS = 8
 # Placement
 PLACE_DENSITY = 0.55
 # Spine buses whose launching registers are fixed by column before placement
-# None for now: fixing the load bus and sequencer registers (ld seq) cut the load bus's worst path from
-# -53.6 to +91.7 ps, but pulled the load FIFOs into the spine and took the unload's capture paths to
-# -331 ps after the clock tree. A broadcast register cannot stand within 250 um of all six partitions, so
-# the load bus needs a copy of its registers per column in the RTL first.
-PLACED_BUSES =
+# The load unit drives one copy of the load bus for each partition column. Each copy's registers are fixed
+# between that column's two partitions for the first global placement, then pulled toward their fan-in.
+PLACED_BUSES = ld
+# Farthest a fixed bus register may stand from any partition pin that it drives (um, Manhattan, as the bus
+# reach report measures it). The partition's port budget of 350 ps assumes its launching register within
+# about 250 um, which takes 60 ps of clock to output and 150 ps of wire with one repeater at the slow corner.
+# 50 um of that (about 30 ps) is left for the move onto free spine sites and for repair's buffers.
+# Note that the top times these pins against the partition's own view, which leaves them over 200 ps of slack,
+# so repair does not hold a register 175 to 200 um away to 350 ps (up to 411.9 ps in run tb).
+BUS_REGISTER_REACH_UM = 200
 # Buffer that each south pin's net meets at the top of its channel
 SOUTH_PIN_BUFFER = BUFx4_ASAP7_75t_R
 

@@ -20,6 +20,14 @@ constrain_pins
 place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_layers south] \
   -min_distance 2 -min_distance_in_tracks
 
+# Pull the bus registers toward their fan-in
+# The fan-in is read from the placement above, which skips the pins, so the LLR FIFOs stand where the bus
+# registers alone pull them. Read after another placement with the pins, it held the registers nearer the west
+# edge, and setup after repair was worse.
+if {[llength $bus_registers]} {
+  pull_bus_registers $::env(PLACED_BUSES) $::env(BUS_REGISTER_REACH_UM) 3_1_global_place
+}
+
 # Place
 # Timing-driven placement keeps the buffers that its repair inserts, so they are tied to the supplies after it.
 global_placement -timing_driven -density $::env(PLACE_DENSITY)

@@ -174,16 +174,7 @@ proc place_core_reset {} {
   }
 
   # Find the row at the centre of the spine
-  set bottom 0
-  set top 1e12
-  foreach inst [partition_instances] {
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "R0"} {
-      set bottom [expr {max($bottom, [$box yMax])}]
-    } else {
-      set top [expr {min($top, [$box yMin])}]
-    }
-  }
+  lassign [spine_span] bottom top
   set die [$block getDieArea]
   set x [expr {([$die xMin] + [$die xMax]) / 2}]
   set y [expr {($bottom + $top) / 2}]
@@ -525,29 +516,11 @@ proc report_bus_reach {name {limit_um 250}} {
   return $worst
 }
 
-# place_bus_registers: places every register that launches one of the given spine buses into the partitions at
-# the middle of the partition pins that it drives, on free sites of the spine's rows, and fixes it there
-# Left to the placer, the load unit's registers stayed beside the LLR pins at the west end, up to 645 um from
-# the east column's pins, against the 250 um that the partitions' port budgets assume. A register that drives
-# one column lands in that column's spine and a broadcast register in the middle column. Each register keeps a
-# free gap of its own width beside it, so the logic around it still finds room.
-proc place_bus_registers {buses} {
-  set block [ord::get_db_block]
-  set partitions [partition_instances]
-  set bottom 0
-  set top 1e12
-  foreach inst $partitions {
-    set box [$inst getBBox]
-    if {[$inst getOrient] eq "R0"} {
-      set bottom [expr {max($bottom, [$box yMax])}]
-    } else {
-      set top [expr {min($top, [$box yMin])}]
-    }
-  }
-
-  # Find each register's pins
-  set targets [dict create]
-  foreach inst $partitions {
+# bus_register_pins: for every register that launches one of the given spine buses into the partitions, the
+# partition pins that it drives, as a dict of register name to pin points
+proc bus_register_pins {buses} {
+  set pins [dict create]
+  foreach inst [partition_instances] {
     foreach iterm [$inst getITerms] {
       set name [[$iterm getMTerm] getName]
       if {![$iterm isInputSignal] || [lsearch -exact $buses [lindex [split $name _] 0]] < 0} {
@@ -557,13 +530,38 @@ proc place_bus_registers {buses} {
         lassign $end kind register
         if {$kind eq "register"} {
           lassign [$iterm getAvgXY] found x y
-          dict lappend targets [$register getName] [list $x $y]
+          dict lappend pins [$register getName] [list $x $y]
         }
       }
     }
   }
+  return $pins
+}
 
-  # Mark the sites that placed cells hold in the spine's rows
+# spine_span: the lowest and highest y of the spine between the partition rows, in database units
+proc spine_span {} {
+  set bottom 0
+  set top 1e12
+  foreach inst [partition_instances] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+      set bottom [expr {max($bottom, [$box yMax])}]
+    } else {
+      set top [expr {min($top, [$box yMin])}]
+    }
+  }
+  return [list $bottom $top]
+}
+
+# fix_in_spine: places each register of a list of {name x y} entries, west to east, on the free spine site
+# nearest to its point, fixes it there and returns the mean distance from the points (um)
+# Only fixed cells hold sites, so this works before and after a global placement. Each register keeps a free
+# gap of its own width beside it, so the logic around it still finds room.
+proc fix_in_spine {entries} {
+  set block [ord::get_db_block]
+  lassign [spine_span] bottom top
+
+  # Mark the sites that fixed cells hold in the spine's rows
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -575,7 +573,7 @@ proc place_bus_registers {buses} {
   set site [[[lindex $rows 0] getSite] getWidth]
   set used [dict create]
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
       continue
     }
     set box [$inst getBBox]
@@ -587,18 +585,9 @@ proc place_bus_registers {buses} {
     }
   }
 
-  # Place the registers west to east, at least 3 um inside the spine
-  set edge [ord::microns_to_dbu 3]
-  set order {}
-  dict for {name points} $targets {
-    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-    set y [expr {min(max($y, $bottom + $edge), $top - $edge)}]
-    lappend order [list $name $x $y]
-  }
-  set placed 0
+  # Place the registers west to east
   set moved 0.0
-  foreach entry [lsort -real -index 1 $order] {
+  foreach entry [lsort -real -index 1 $entries] {
     lassign $entry name x y
     set inst [$block findInst $name]
     set width [[$inst getMaster] getWidth]
@@ -611,7 +600,7 @@ proc place_bus_registers {buses} {
         continue
       }
       set spans [lsort -integer -index 0 [expr {[dict exists $used $row] ? [dict get $used $row] : {}}]]
-      set start [expr {[$row_box xMin] + (($x - $width / 2 - [$row_box xMin]) / $site) * $site}]
+      set start [expr {[$row_box xMin] + ((round($x) - $width / 2 - [$row_box xMin]) / $site) * $site}]
       foreach direction {1 -1} {
         set candidate $start
         for {set tries 0} {$tries < 1000} {incr tries} {
@@ -644,7 +633,7 @@ proc place_bus_registers {buses} {
       }
     }
     if {$best eq ""} {
-      error "place_bus_registers: no free site in the spine for $name"
+      error "fix_in_spine: no free site in the spine for $name"
     }
     lassign $best row candidate
     $inst setOrient [$row getOrient]
@@ -652,11 +641,161 @@ proc place_bus_registers {buses} {
     $inst setPlacementStatus FIRM
     dict lappend used $row [list $candidate [expr {$candidate + $width}]]
     set moved [expr {$moved + $best_cost}]
-    incr placed
   }
-  puts [format "place_bus_registers: %d registers of %s placed, %.1f um from their targets on average" $placed \
-    [join $buses ", "] [expr {$placed ? [ord::dbu_to_microns [expr {round($moved / $placed)}]] : 0}]]
-  return [dict keys $targets]
+  return [expr {[llength $entries] ? [ord::dbu_to_microns [expr {round($moved / [llength $entries])}]] : 0}]
+}
+
+# place_bus_registers: places every register that launches one of the given spine buses into the partitions at
+# the middle of the partition pins that it drives, on free sites of the spine's rows, fixes it there and
+# returns the registers' names
+# Left to the placer, the load unit's registers stayed beside the LLR pins at the west end, up to 645 um from
+# the east column's pins, against the 250 um that the partitions' port budgets assume. A register that drives
+# one column lands in that column's spine and a broadcast register in the middle column.
+proc place_bus_registers {buses} {
+  lassign [spine_span] bottom top
+  set edge [ord::microns_to_dbu 3]
+  set entries {}
+  dict for {name points} [bus_register_pins $buses] {
+    lassign [centroid $points] x y
+    lappend entries [list $name $x [expr {min(max($y, $bottom + $edge), $top - $edge)}]]
+  }
+  set moved [fix_in_spine $entries]
+  puts [format "place_bus_registers: %d registers of %s placed, %.1f um from their targets on average" \
+    [llength $entries] [join $buses ", "] $moved]
+  return [lmap entry $entries {lindex $entry 0}]
+}
+
+# centroid: the mean of a list of {x y} points
+proc centroid {points} {
+  set count [llength $points]
+  return [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($count)}] \
+    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count)}]]
+}
+
+# fan_in_points: where the registers, partition outputs and ports that feed a register's D input through
+# combinational logic stand
+proc fan_in_points {inst} {
+  set input [$inst findITerm D]
+  if {$input eq "NULL"} {
+    return {}
+  }
+  set points {}
+  set seen [dict create [$inst getName] 1]
+  set nets [list [$input getNet]]
+  while {[llength $nets] && [dict size $seen] < 5000} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        foreach bterm [$net getBTerms] {
+          foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          }
+        }
+        continue
+      }
+      set source [$driver getInst]
+      if {[dict exists $seen [$source getName]]} {
+        continue
+      }
+      dict set seen [$source getName] 1
+      if {[[$source getMaster] isSequential] || [[$source getMaster] isBlock]} {
+        lassign [$driver getAvgXY] found x y
+        lappend points [list $x $y]
+        continue
+      }
+      foreach iterm [$source getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $points
+}
+
+# farthest_pin: the Manhattan distance from a point to the farthest of a list of pin points
+proc farthest_pin {x y points} {
+  return [tcl::mathfunc::max {*}[lmap point $points {
+    expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}
+  }]]
+}
+
+# pull_bus_registers: moves every register that launches one of the given spine buses from the middle of its
+# partition pins toward the middle of its fan-in, as far as it stays within reach_um of each of those pins,
+# fixes it on free spine sites again and writes each register's move to a report
+# Fixed at its pins, the east column's load register has its input path cross the die from the LLR FIFOs at
+# the west end. The fan-in is read from a global placement with the registers still at their pins.
+proc pull_bus_registers {buses reach_um name} {
+  set block [ord::get_db_block]
+  lassign [spine_span] bottom top
+  set edge [ord::microns_to_dbu 3]
+  set reach [ord::microns_to_dbu $reach_um]
+  set file [file join $::env(REPORTS_DIR) ${name}_bus_registers.rpt]
+  set report [open $file w]
+  puts $report [format "%-48s %5s %9s %9s %9s %9s %8s %8s" register fanin "pins x" "pins y" "fanin x" "fanin y" \
+    moved farthest]
+
+  # Find each register's target on the line to its fan-in
+  set entries {}
+  set pulled 0
+  dict for {register pins} [bus_register_pins $buses] {
+    set inst [$block findInst $register]
+    $inst setPlacementStatus PLACED
+    lassign [centroid $pins] pin_x pin_y
+    set pin_y [expr {min(max($pin_y, $bottom + $edge), $top - $edge)}]
+    set sources [fan_in_points $inst]
+    lassign [expr {[llength $sources] ? [centroid $sources] : [list $pin_x $pin_y]}] source_x source_y
+    set source_y [expr {min(max($source_y, $bottom + $edge), $top - $edge)}]
+
+    # Bisect on the line, since the farthest pin's distance along it is convex
+    set fraction 0.0
+    if {[llength $sources] && [farthest_pin $pin_x $pin_y $pins] < $reach} {
+      set fraction 1.0
+      if {[farthest_pin $source_x $source_y $pins] > $reach} {
+        set low 0.0
+        set high 1.0
+        for {set step 0} {$step < 24} {incr step} {
+          set middle [expr {($low + $high) / 2}]
+          if {[farthest_pin [expr {$pin_x + $middle * ($source_x - $pin_x)}] \
+            [expr {$pin_y + $middle * ($source_y - $pin_y)}] $pins] > $reach} {
+            set high $middle
+          } else {
+            set low $middle
+          }
+        }
+        set fraction $low
+      }
+      incr pulled
+    }
+    set x [expr {$pin_x + $fraction * ($source_x - $pin_x)}]
+    set y [expr {$pin_y + $fraction * ($source_y - $pin_y)}]
+    lappend entries [list $register $x $y]
+    puts $report [format "%-48s %5d %9.1f %9.1f %9.1f %9.1f %8.1f %8.1f" $register [llength $sources] \
+      [ord::dbu_to_microns [expr {round($pin_x)}]] [ord::dbu_to_microns [expr {round($pin_y)}]] \
+      [ord::dbu_to_microns [expr {round($source_x)}]] [ord::dbu_to_microns [expr {round($source_y)}]] \
+      [ord::dbu_to_microns [expr {round(abs($x - $pin_x) + abs($y - $pin_y))}]] \
+      [ord::dbu_to_microns [expr {round([farthest_pin $x $y $pins])}]]]
+  }
+  close $report
+
+  # Legalize and check the reach on the sites
+  set moved [fix_in_spine $entries]
+  set farthest 0
+  dict for {register pins} [bus_register_pins $buses] {
+    set box [[$block findInst $register] getBBox]
+    set farthest [expr {max($farthest, [farthest_pin [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] $pins])}]
+  }
+  puts [format "pull_bus_registers: %d of %d registers of %s moved toward their fan-in, %.1f um from their targets\
+    on average, farthest pin %.1f um (reach %s um)" $pulled [llength $entries] [join $buses ", "] $moved \
+    [ord::dbu_to_microns [expr {round($farthest)}]] $reach_um]
+  puts "pull_bus_registers: $file"
 }
 
 # report_clock_slew: writes the register clock pins whose slew at the slower loaded corner exceeds the limit,

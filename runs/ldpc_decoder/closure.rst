@@ -208,3 +208,89 @@ same ``3_1_global_place: wns -821.8 ps`` as the finished database. The floorplan
 the last edit of the block's setup script, which added procedures that the floorplan does not call.
 
 The RTL copies of the load registers were not made, and no timing exception was added.
+
+
+Load bus registers toward their fan-in
+--------------------------------------
+
+The load unit now drives one copy of ``ld_column``, ``ld_beat`` and ``ld_data`` for each partition column,
+and ``ld_valid`` has one bit a partition. With ``PLACED_BUSES = ld`` every one of the 894 launching registers
+was fixed at the middle of the partition pins it drives, about 53 um from each pin. The paths into those
+registers then crossed the die. The LLR FIFOs stay near the LLR pins at the west edge, so the east copy's
+``ld_data`` registers were about 550 um from their FIFO read multiplexer, and ``ld_valid[2]`` came after 25
+levels of load control logic and a 334 ps wire. Run t8 ended detailed placement at -231.8 ps.
+
+The registers now stand at their pins only for the first global placement, which skips the pins.
+``pull_bus_registers`` then traces each register's D input back through combinational logic to registers,
+partition outputs and ports, and moves the register on the line from the middle of its pins toward the
+middle of that fan-in. It stops where the farthest pin the register drives is ``BUS_REGISTER_REACH_UM``
+away, measured as the bus reach report measures it. The registers are then put on free spine sites as
+before, fixed for the timing-driven placement and freed for detailed placement. Each register's pins, fan-in
+and move are written to ``3_1_global_place_bus_registers.rpt``. From run tb::
+
+   place_bus_registers: 894 registers of ld placed, 2.9 um from their targets on average
+   pull_bus_registers: 894 of 894 registers of ld moved toward their fan-in, 0.3 um from their targets on average, farthest pin 202.0 um (reach 200 um)
+   3_2_detail_place: wns -44.7 ps, tns -117.8 ps
+      -44.7     6  core_clk -> u_unload.capture[38]$_DFF_P_/D
+       -6.2    19  u_load.u_track0_fifo.read_pointer[0]$_SDFFE_PP0P_ -> u_load.ld_data[677]$_DFF_P_/D
+
+Every figure below is from the detailed placement stage in the flow's mode at the slow corner, with ideal
+clocks and placement parasitics. The arrival column counts the 1,782 ``ld_*`` partition inputs whose data arrives after
+the 350 ps input delay of the partition's port budget. Runs t7 and t8 are in the main build folder
+(``/var/cache/gavle-ldpc/build``). Runs tb, tb2 and tb3 are in ``/var/cache/gavle-ldpc/wt-bus-build``,
+from the netlist and partition views of run t8, and tb2 and tb3 reuse the floorplan of tb, whose inputs are
+the same. With 4 threads the floorplan took 8 minutes, global placement 17 to 19 minutes and detailed
+placement 23 to 26 minutes.
+
+=====================  ============================================  ========  =========  =========  ==================
+Build folder, run      Load registers                                WNS (ps)  TNS (ps)   Farthest   Arrival over
+                                                                                          ld (um)    350 ps
+=====================  ============================================  ========  =========  =========  ==================
+build, t8              at their pins                                 -231.8    -57,626.8  55.3       0, latest 273.3
+build, t7              earlier netlist, one broadcast set, with seq  -160.0    -1,381.7   332.7      not measured
+wt-bus-build, tb       pulled up to 200 um, fan-in without the pins  -44.7     -117.8     202.0      774, latest 411.9
+wt-bus-build, tb2      pulled up to 200 um, fan-in with the pins     -179.3    -2,684.5   202.2      455, latest 411.1
+wt-bus-build, tb3      pulled up to 150 um, fan-in with the pins     -266.5    -62,404.1  153.2      49, latest 387.6
+=====================  ============================================  ========  =========  =========  ==================
+
+Run t7's farthest load register is taken from its global placement report. Worst setup slack by endpoint
+group (ps):
+
+====  ===========  ============  ======================  =========  ========
+Run   ``ld_data``  ``ld_valid``  ``ld_column, ld_beat``  LLR FIFOs  Unload
+====  ===========  ============  ======================  =========  ========
+t8    -200.3       -231.8        -168.2                  -151.4     -201.1
+tb    -6.2         +16.5         -4.8                    +1.1       -44.7
+tb2   -3.2         +7.4          -55.5                   -2.4       -179.3
+tb3   -159.9       -105.4        -143.3                  -172.1     -266.5
+====  ===========  ============  ======================  =========  ========
+
+The flow keeps the design of run tb, which was best in every group. Its fan-in is read from the placement
+that skips the pins, where nothing holds the LLR FIFOs to the west edge, and the registers' fan-in middles
+were at x = 434 to 573 um. The pull therefore follows where the FIFOs stand without their pins, not where
+they end up.
+Every register was pulled that way: the west copy 149 um east, the middle copy 149 um east and the east copy
+104 um west. Timing-driven placement then put the FIFOs at x = 145 and 195 um (median) and the copies at 171,
+442 and 499 um. Run tb2 read the fan-in after a further wirelength placement with the pins instead. The
+fan-in middles were then at x = 18 to 132 um, and the copies went to 57, 163 and 439 um. The load's data
+and valid paths came out close to run tb, ``ld_column`` and ``ld_beat`` did not (-55.5 against -4.8 ps),
+and the unload unit moved east (median x = 578 um against 553 um), where its capture paths from the
+partitions' ``ul_data`` set the worst slack. Run tb3 took the reach down to 150 um, so that more pins would
+meet 350 ps, and was worse in every group.
+
+Note that the reach in um does not hold the arrival at the pins to 350 ps. The top times these pins against
+the partition's own view, which leaves at least 234 ps of slack in every run, so repair has no reason to
+speed them up. The latest path of run tb has two BUFx3 repeaters and an INVx1 at the pin after the
+register's QN, which alone takes 97 ps against the 60 ps that the budget assumes. In run tb2 the pins whose
+register is 125 to 150 um away arrive at 348 ps at most, and those 175 to 200 um away at a median of 346 ps
+and up to 408 ps.
+
+Not checked
+~~~~~~~~~~~
+
+Nothing past detailed placement was run, so the clock tree, routing, hold and the func and shift modes are
+not timed for these placements. The unload's capture paths went from -44.7 to -266.5 ps between runs
+that differ only in how the load registers are placed, so the WNS of a single run says little about the
+load bus itself. No run of the current netlist has every load register free. Run t7 had the earlier
+netlist's single broadcast set, with ``ld`` and ``seq`` fixed at their pins. The committed scripts differ
+from those that run tb used only in comments and one line break. Flat timing and sign-off were not run.
