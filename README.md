@@ -56,10 +56,11 @@ Since the top's run 3:
   core reset. At RTL the bench, coverage, mutants and the four-state check pass. The top is synthesized with
   it (its crossing entries name registers of that netlist) but not yet routed.
 - **Load bus copies.** The load unit drives one copy of the load bus per partition column (commit
-  `3f50420`); the top's bench (16 of 16), coverage and mutants pass. Placed between their partitions, the
-  copies are 53 um from their pins, but the paths into the east copy from the load FIFOs then miss by 211.1
-  ps after the top's clock stage, so the copies must stand between their pins and their fan-in
-  (runs/ldpc_decoder/closure.rst).
+  `3f50420`); the top's bench (16 of 16), coverage and mutants pass. Placed at their pins, the copies left
+  the paths from the load FIFOs at -231.8 ps after detail placement. The flow now pulls each register toward
+  its fan-in, up to 200 um from its farthest pin (`BUS_REGISTER_REACH_UM`), which gives -44.7 ps (TNS
+  -117.8 ps) at detail placement, but 774 of the 1,782 load bus pins still arrive after the partition's
+  350 ps input budget (runs/ldpc_decoder/closure.rst, *Load bus registers toward their fan-in*).
 - **Top trunk.** The 160 nm trunk rule stopped the top's global route with GRT-0228, so the trunk is at
   minimum width (`TRUNK_WIDE = 0`) and reaches the partition pins at 318.3 ps at SS on placement against
   265 ps. The top's global route on that setting had not converged after 22 congestion iterations when it
@@ -79,7 +80,7 @@ Figures name their run in runs/ (see runs/runs.rst). The partition's figures com
 flow of commit `c077164` (synthesis to detailed route, then fill and extraction with the routed database in
 place of the ECO's); the ECO's figures from its log on the same route; the top's from its run 3 (flows of
 commits `259629e` and `92648f1`) and, for the clock stage with the load bus copies, build folder build/t8 of
-commit `82f9fc6`.
+commit `82f9fc6`; the placement of the load bus copies toward their fan-in from run tb of commit `68c8a32`.
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
@@ -113,7 +114,9 @@ Open items, each also in signoff/pending:
 - Partition IR: 2.19% on VSS at the rows above the edge-sign SRAM stack, which need a feed of their own.
 - The top needs layout with the G1 fix, the load bus copies and the new grid. Its global route with the tree
   builder's own rules on the clock nets did not converge in 22 iterations; with no rule it converged in 6.
-  The load bus copies need a place between their pins and the load FIFOs.
+  The load bus copies now stand between their pins and the load FIFOs, but the top times their pins against
+  the partition's own view, so repair does not hold them to the partition's 350 ps input budget; a
+  top-level constraint on those pins is still needed.
 - The top's IR figure from the sign-off ir check is a tool fault (it feeds each partition's current into
   one node); `make ir-spread` stands in for it.
 - The partition's mutants bar is met only with its own testbench as an extra bench. The top-level testbench
