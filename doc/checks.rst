@@ -28,6 +28,9 @@ Target                                     Judges                               
 ``make ir-spread``                         the top's drop with each partition's current fed    1.8%
                                            at its own grid taps (stands in for the sign-off
                                            check's top figure)
+``make scan-func-proof``                   the conditions under which the top's func mode      every condition holds
+                                           drops the paths into the partitions' ``scan_in``
+                                           pins (see *Scan inputs in the func mode*)
 =========================================  ==================================================  =========================
 
 The limits come from the clock and power plans of the specification. The checks read the final results of
@@ -44,7 +47,7 @@ Variable                     Default                                          Us
 ``CHECK_TOP_REPORT``         ``build/signoff/ldpc_decoder/report.json``       ``ir-combined``
 ``CHECK_CORNERS``            ``slow fast``                                    ``flat-timing``, ``clock-insertion``
 ``CHECK_MODES``              ``func shift``                                   ``flat-timing``
-``CHECK_THREADS``            2                                                ``flat-timing``, ``clock-insertion``
+``CHECK_THREADS``            2                                                ``flat-timing``, ``clock-insertion``, ``scan-func-proof``
 ``ESTIMATE_ODB``             unset                                            ``clock-insertion``
 ===========================  ===============================================  ===================================
 
@@ -327,3 +330,112 @@ Limits
 * A partition's number is taken from its instance name (``u_partition_N``), and an SRAM's from its
   wrapper's name in the partition's netlist.
 
+
+
+Scan inputs in the func mode
+----------------------------
+
+At the top, the sign-off times each partition through its Liberty view, which is written in the flow mode
+with ``scan_en`` free. Each of the partition's ``scan_in`` pins therefore carries a setup and a hold arc
+against ``core_clk``, and the arcs include the hold delay cells (``HB4xp67``) in front of the partition's
+first scan flops, up to about 575 ps at SS. The top's func mode holds ``scan_en`` at 0, but a view passes no
+constant on to the flops inside it. The func mode would then time every path from a ``scan_in`` port to a
+partition's ``scan_in`` pin at the 1 GHz period, and on earlier routes of the top these paths missed setup
+by 290 to 312 ps (worst ``scan_in[29]`` into ``u_partition_3/scan_in[5]``).
+
+In the func mode, ``flow/sdc/ldpc_decoder.sdc`` therefore declares every path through
+``u_partition_*/scan_in*`` false, for setup and hold. The exception names the pins as ``-through`` points, so
+that it also holds in flat timing, where they are hierarchical pins. The shift mode times these paths at the
+shift period, and the flow mode keeps them for hold repair. The exception is sound only while the three
+conditions below hold, and ``make scan-func-proof`` checks each of them.
+
+===  ===========================================  ==============================================================
+No.  Condition                                    How the check shows it
+===  ===========================================  ==============================================================
+1    With ``scan_en`` at 0, no path from a        ``sta`` reads the partition's netlist and its SDC in the func
+     partition's ``scan_in`` port reaches a       mode. Every path end from each ``scan_in`` port, with or
+     functional endpoint.                         without a check, must be the ``SI`` pin of a scan flop whose
+                                                  ``SE`` reads 0, and that constant must disable every
+                                                  conditional ``SI`` arc of the flop. With ``scan_en`` free, the
+                                                  same query must find setup and hold checks from every
+                                                  ``scan_in`` port, with those arcs enabled.
+2    Every partition's ``scan_en`` pin reads 0    ``openroad`` reads the top's database and traces the pin back
+     in the func mode.                            through buffers and inverters. The trace must end at the
+                                                  ``scan_en`` port after an even number of inverters.
+3    Every partition ``scan_in`` pin is driven    The same trace from each of the 48 pins must end at a
+     from a ``scan_in`` port or from the top's    ``scan_in`` port, or at a scan flop whose ``SE`` is the
+     own chains.                                  ``scan_en`` port upright. Any other cell is functional logic.
+===  ===========================================  ==============================================================
+
+The kit's scan flop has ``SI`` setup and hold arcs with a ``when`` of ``D*SE`` or ``!D*SE``, and one more of
+each without a condition. OpenSTA keeps the unconditional arcs whatever ``SE`` is, so even the partition's own
+func mode times its 8 scan inputs into the first flop of each chain (16 checks, setup and hold). Condition 1
+accepts these checks only at flops where ``SE`` is 0 and disables the conditional arcs, which describe the
+cell's multiplexer.
+
+The partitions' ``scan_out`` pins keep their func mode timing. In the top's database they drive the top's
+``scan_out`` ports through buffers and nothing else, and inside the partition each is driven by the last flop
+of a chain, a functional register that the partition's func mode times against its port budget. Their view
+arcs therefore hide no scan multiplexer, and the top times them like the ``scan_out[55:48]`` ports of its own
+chains. The check prints the loads of these pins without judging them.
+
+Run the check with:
+
+.. code-block:: sh
+
+   make scan-func-proof
+
+It reads ``CHECK_PARTITION_NETLIST`` (by default ``build/ldpc_partition/6_final.v``) and ``CHECK_TOP_ODB`` (by
+default ``build/ldpc_decoder/6_final.odb``), with the slow corner's cell Liberty. A placed database serves as
+well, for example ``CHECK_TOP_ODB=build/t9/3_2_detail_place.odb``. The two sessions run one after the other,
+each prints every condition as it is judged, and the logs are ``build/sta/logs/scan_func_partition.log`` and
+``build/sta/logs/scan_func_top.log``. The target fails when a condition fails, when a file is missing, when
+the partition names a cell without a view or its SDC an object that does not exist, and when the query with
+``scan_en`` free finds no setup and hold checks, because the func mode result would then prove nothing.
+
+Results
+~~~~~~~
+
+Both sessions take about 30 s together on two threads. The partition's netlist was its final netlist after
+its ECO route (SHA-256 beginning ``8ed8aed0``).
+
+==================  ========================================  ==================================================
+Case                Inputs                                    Result
+==================  ========================================  ==================================================
+routed top          partition ``6_final.v``, top              pass. 16 checks on the unconditional ``SI`` arcs
+                    ``build/ldpc_decoder/6_final.odb``        at 8 flops, each with ``SE`` at 0, and 16 setup
+                                                              and hold checks with ``scan_en`` free. Each
+                                                              partition's ``scan_en`` comes from the port
+                                                              through 11 to 16 buffers, none inverting, and all
+                                                              48 ``scan_in`` pins come from ``scan_in[8p+k]``.
+                                                              The ``scan_out`` pins drive 48 ``scan_out`` ports.
+placed top          partition ``6_final.v``, top              pass, with 8 to 19 buffers on ``scan_en`` and the
+                    ``build/t9/3_2_detail_place.odb``         same figures otherwise
+bad partition       copy of the partition's netlist with      fail, condition 1: ``scan_in[3] reaches
+                    ``scan_in[3]`` also on the ``D`` pin of   bist_start_q$_SDFF_PP0_/D (setup), which is not a
+                    ``bist_start_q``                          scan flop's SI pin``, and the same for hold
+tied enable         copy of the placed top with               fail, condition 2: ``u_partition_2/scan_en comes
+                    ``u_partition_2/scan_en`` on a            from scan_proof_tie/H (TIEHIx1_ASAP7_75t_R) after 0
+                    ``TIEHIx1``                               buffers and inverters (0 inverting), not from the
+                                                              scan_en port``
+functional input    copy of the placed top with               fail, condition 3: ``u_partition_4/scan_in[2]
+                    ``u_partition_4/scan_in[2]`` on a         comes from _067943_/Y (NAND2x2_ASAP7_75t_L) after
+                    ``NAND2x2`` output                        0 buffers and inverters (0 inverting), not from a
+                                                              scan_in port or a scan flop``
+==================  ========================================  ==================================================
+
+The partition's copy differs from its netlist in that one connection, and the top's copies were written with
+``openroad`` from the placed database. None of the copies is kept.
+
+Limits
+~~~~~~
+
+* The proof rests on the ``when`` conditions of the kit's scan flop. A flow that times the func mode with
+  the unconditional arcs, as OpenSTA does by default, still reports the 16 checks inside the partition.
+* The check reads the partition's netlist, not its view. It does not compare the two, so a view written from
+  another netlist goes unnoticed.
+* Condition 2 takes the top's func mode value of ``scan_en`` from its SDC (``set_case_analysis 0``), which the
+  check does not read.
+* The trace passes only buffers and inverters. A ``scan_en`` gated by other logic fails the check even where
+  it is 0 in the func mode.
+* The check judges connectivity only. The shift mode's timing of the same paths is the sign-off's.

@@ -31,7 +31,7 @@ check_libs = $(if $(filter slow,$1),$(SLOW_LIBS),$(FAST_LIBS))
 check_complete = $(if $(filter-out $(sort $3),$(sort $2))$(filter-out $(sort $2),$(sort $3)),\
 	echo "$1: ran $(strip $2) and needs $3"; failed=1;)
 
-.PHONY: flat-timing clock-insertion slvt-share ir-combined ir-maps
+.PHONY: flat-timing clock-insertion slvt-share ir-combined ir-maps scan-func-proof
 
 # Flat timing, one session for each mode and corner
 # Every session runs, and the target fails if any of them did. A run with
@@ -68,6 +68,19 @@ slvt-share:
 	$(OPENROAD) -python -exit scripts/slvt_share.py --partition $(CHECK_PARTITION_ODB) \
 		--floorplan $(CHECK_PARTITION_FLOORPLAN) \
 		$(if $(filter partition,$(LEVEL)),,--top $(CHECK_TOP_ODB)) 2>&1 | tee $(CHECK_BUILD)/logs/slvt_share.log
+
+# Proof of the top's func-mode false path into the partitions' scan_in pins
+# The partition's netlist runs in sta and the top's database in openroad, and each session fails on its own.
+scan-func-proof: | $(SLOW_LIBS)
+	mkdir -p $(CHECK_BUILD)/logs
+	failed=0; \
+	$(CHECK_ENV) LEVEL=partition CORNER_LIBS='$(SLOW_LIBS)' SDC_FILE=$(CHECK_PARTITION_SDC) \
+	$(STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_func_proof.tcl \
+	2>&1 | tee $(CHECK_BUILD)/logs/scan_func_partition.log || failed=1; \
+	env LEVEL=top TOP_ODB='$(CHECK_TOP_ODB)' CORNER_LIBS='$(SLOW_LIBS)' \
+	$(OPENROAD) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/scan_func_proof.tcl \
+	2>&1 | tee $(CHECK_BUILD)/logs/scan_func_top.log || failed=1; \
+	exit $$failed
 
 # Static drop of both levels added per rail, from their sign-off reports
 ir-combined:

@@ -109,6 +109,14 @@ if {$mode eq "shift"} {
     set_output_delay {*}$ring_outside -max 100 $scan_ring_outputs
     set_output_delay {*}$ring_outside -min 0 $scan_ring_outputs
 
+    # Partition scan inputs
+    # The partition views carry the flow mode's setup and hold arcs on scan_in, but with scan_en at 0 no
+    # partition flop samples SI, so the func mode drops these paths. make scan-func-proof proves it on the
+    # partition's netlist and the top's database.
+    if {$mode eq "func"} {
+        set_false_path -through [get_pins u_partition_*/scan_in*]
+    }
+
     # Core reset
     # core_rst_n is asynchronous and enters a two-flop synchronizer, so its path is bounded by one core period
     # without clock latency, and it has no hold check.
