@@ -487,9 +487,13 @@ foreach inst $held {
 }
 set clock_buffers $::env(CLOCK_BUFFERS)
 unset_dont_use $clock_buffers
+# The builder's own rule (double spacing on its upper nets) is left off: on the 1,791 clock nets of the netlist
+# with the load bus copies, global routing with it had not converged after 22 congestion iterations, where the
+# same clock-stage database without any rule routed after 6.
 clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets]] -buf_list $clock_buffers \
   -root_buf $::env(CLOCK_ROOT_BUFFER) -sink_clustering_enable -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load \
+  -apply_ndr none
 set_dont_use $clock_buffers
 foreach inst $held {
   $inst setPlacementStatus PLACED
