@@ -38,7 +38,7 @@ signoff:
 	$(SIGNOFF) run signoff/ldpc_partition.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ldpc_partition || status=1; \
 	$(MAKE) top-gds || status=1; \
 	$(SIGNOFF) run signoff/ldpc_decoder.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ldpc_decoder || status=1; \
-	for check in scan-sim-partition scan-sim-top gate-bist four-state flat-timing slvt-share ir-combined ir-spread; do \
+	for check in scan-sim-partition scan-sim-top gate-bist four-state flat-timing slvt-share ir-combined ir-spread scan-func-proof; do \
 		$(MAKE) $$check || status=1; \
 	done; \
 	$(MAKE) clock-insertion LEVEL=partition || status=1; \

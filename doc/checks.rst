@@ -368,10 +368,13 @@ No.  Condition                                    How the check shows it
 ===  ===========================================  ==============================================================
 
 The kit's scan flop has ``SI`` setup and hold arcs with a ``when`` of ``D*SE`` or ``!D*SE``, and one more of
-each without a condition. OpenSTA keeps the unconditional arcs whatever ``SE`` is, so even the partition's own
-func mode times its 8 scan inputs into the first flop of each chain (16 checks, setup and hold). Condition 1
+each without a condition. OpenSTA keeps the unconditional arcs whatever ``SE`` is, so the partition's own func
+mode also times its 8 scan inputs into the first flop of each chain (16 checks, setup and hold). Condition 1
 accepts these checks only at flops where ``SE`` is 0 and disables the conditional arcs, which describe the
-cell's multiplexer.
+cell's multiplexer. Behind the partition's hold delay cells these paths missed setup by 288.1 ps at SS in the
+partition's sign-off timing checks on ECO route 1, so ``flow/sdc/ldpc_partition.sdc`` drops the paths from
+its ``scan_in`` ports in the func mode as well, on the same proof. The check removes that exception before its
+queries, so its result does not depend on it.
 
 The partitions' ``scan_out`` pins keep their func mode timing. In the top's database they drive the top's
 ``scan_out`` ports through buffers and nothing else, and inside the partition each is driven by the last flop

@@ -75,6 +75,9 @@ if {$level eq "partition"} {
   }
   puts "scan_func_proof: read $sdc in the func mode, [llength $scan_inputs] scan inputs"
 
+  # Drop the func mode's own exception on the scan inputs, which this proof stands behind
+  unset_path_exceptions -from [get_ports scan_in*]
+
   # scan_paths: the path ends from one scan input, as a list of {endpoint check} pairs, where check is
   # setup, hold or none
   proc scan_paths {port} {

@@ -86,3 +86,11 @@ port_budget {cfg_valid cfg_write cfg_address* cfg_wdata* bist_start} {cfg_rvalid
 
 # Scan
 port_budget {scan_en scan_in*} {scan_out*}
+
+# The scan flops' SI pins carry setup and hold arcs without a condition on SE,
+# so the func mode would time the scan inputs at the functional period. With
+# scan_en at 0 no flop samples SI (make scan-func-proof), so the func mode drops
+# these paths, and the shift mode times them.
+if {$sdc_mode eq "func"} {
+  set_false_path -from [get_ports scan_in*]
+}
