@@ -864,19 +864,20 @@ proc buffer_south_pins {cell} {
     $buffer setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] \
       [expr {$bottom + [ord::microns_to_dbu 3]}]
     $buffer setPlacementStatus PLACED
+    # Keep each port on its own net
+    # An output once moved to the buffer's net left its old net with the port's name, and the written netlist
+    # then tied the buffer's input to its own output.
     set inner [odb::dbNet_create $block south_net_$name]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $inner
-      }
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $inner
     } else {
-      $bterm disconnect
-      $bterm connect $inner
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $inner
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
     }
     incr count
   }
