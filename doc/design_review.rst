@@ -252,7 +252,9 @@ cause and judged at placement or global route before the next detailed route.
      - The top's scan inputs missed setup by 311.8 ps in func mode, running from the south edge to the
        partitions' scan pins on the spine behind slew buffers sized before the route.
      - medium
-     - Scan pins near each chain's partition, repeaters in the channels or a retiming flop per chain.
+     - Scan pins near each chain's partition, repeaters in the channels or a retiming flop per chain. The
+       pins now enter in the channel beside their partition, and with the partition views' SI arcs the
+       func mode drops the paths into the partitions' ``scan_in`` pins on a proof (L12).
      - sign-off ``slack`` at the top
    * - L6
      - The partition's detailed route peaked near 48 GB and needed a swap file that a new machine does not
@@ -268,3 +270,43 @@ cause and judged at placement or global route before the next detailed route.
      - low
      - The target is judged on the floorplan database (52.15%) and the routed figure is printed beside it.
      - ``make slvt-share`` (passes; fails when given the routed database as the floorplan)
+   * - L8
+     - The partition's VSS dropped 2.19% against 0.6% at a clock tap and its gate clones just above the
+       edge-sign SRAM stack, and VDD 0.82% at a tap midway between two M5 pairs. The first rail above a stack
+       lay on the ends of the core's M5 straps, which stop at the SRAM grid's halo, so it had no via over the
+       stack's 22 um width and fed its row over M1 and M2 from beyond the halo. Every tap cluster draws the
+       most current of its region over rails 0.018 um wide.
+     - high
+     - The SRAM grid's halo is one row less than the placement halo above and below, so the core's straps
+       cross the first rail of each row beside a stack. Each tap and its clones are centred on the nearest M5
+       supply pair.
+     - sign-off ``ir`` on the partition; run p9's floorplan has via stacks on that rail every 5.4 um
+   * - L9
+     - In the partition, ``scan_en`` reached the gate clones' SE pins through no buffer (3.77 ns of slew at
+       SS), because the clones are made after placement's repair.
+     - medium
+     - Slew and load repair of the signal nets after the tree is built.
+     - sign-off ``electrical``; run p9's clock stage buffers 45 nets
+   * - L10
+     - The ECO stage's fresh global route of the whole block took other paths than the route that the repair
+       was timed on, so a repair that met setup on its estimate (+0.4 ps) came back at -266.7 ps.
+     - high
+     - The stage routes only the changed nets globally, keeps every other net's guides, and routes every net
+       in detail along them.
+     - the partition's ECO route 2 (run p9)
+   * - L11
+     - At the top, the pin buffer of each south output took the port onto a new net and left the port's name
+       on the old one, so the written netlist tied the buffer's input to its own output (33 loops). The
+       gate-level build and the equivalence check failed on them.
+     - high
+     - Each port keeps its own net, and the buffer's input takes the new net.
+     - sign-off ``gatesim`` and ``equiv`` at the top (24 of 24 runs and every point proved on run t9 with
+       the nets renamed)
+   * - L12
+     - The scan flops' SI pins carry setup and hold arcs without a condition on SE, and the partition's view
+       carries them to its ``scan_in`` pins, so both levels' func modes timed scan inputs at 1 GHz: -288.1 ps
+       in the partition behind its hold delay cells, -788.2 ps into the partitions at the top.
+     - medium
+     - The func modes of both levels drop these paths, and ``make scan-func-proof`` proves on the netlists
+       that no flop samples SI with ``scan_en`` at 0 and that every partition sees ``scan_en`` at 0.
+     - ``make scan-func-proof``; sign-off ``slack`` in the func mode

@@ -359,3 +359,63 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - not routed
      - not read
      - ldpc_decoder/closure.rst
+   * - ECO route 1
+     - ldpc_partition
+     - cell ECO on detailed route 7, routed afresh (build/p8e), extracted
+     - -266.7
+     - -28,084
+     - -35.2
+     - 170
+     - 0
+     - not read
+     - ldpc_partition/route.rst
+   * - ECO repair 2 trial
+     - ldpc_partition
+     - second repair on ECO route 1 with the changed nets routed globally (build folder p8f); figures are the repair's estimate
+     - +2.4
+     - 0
+     - +10.0
+     - not read
+     - not routed
+     - not read
+     - ldpc_partition/route.rst
+   * - global route 8
+     - ldpc_partition
+     - global route with the stacks' first rails fed, taps on the supply pairs and scan_en repaired (run p9)
+     - -378.2
+     - -28,855
+     - -49.1
+     - 79
+     - n/a
+     - not read
+     - ldpc_partition/route.rst
+   * - detailed route 8
+     - ldpc_partition
+     - detailed route of global route 8, extracted
+     - -497.5
+     - -35,209
+     - -63.5
+     - n/a
+     - 0
+     - not read
+     - ldpc_partition/route.rst
+   * - clock tree t9
+     - ldpc_decoder
+     - clock tree with the load bus copies pulled toward their fan-in, no non-default rule (build/t9)
+     - -210.0
+     - -3,002
+     - -97.3
+     - not routed
+     - not routed
+     - not read
+     - ldpc_decoder/closure.rst
+   * - global route t9
+     - ldpc_decoder
+     - global route of clock tree t9, before the stage's repair
+     - not read
+     - not read
+     - not read
+     - 0
+     - n/a
+     - not read
+     - ldpc_decoder/closure.rst

@@ -306,3 +306,38 @@ database (``5_2_eco_placed.odb``) with every signal wire cleared, and a session 
 threads) repeated the same repair in 10 minutes. Its fresh global route took 36 minutes, in three rounds of
 15 congestion iterations, and ended with 170 overflows (126 in the first route). Its detailed route had just
 started when the machine was freed, so no routed ECO figure exists yet.
+
+ECO route 1
+~~~~~~~~~~~
+
+The same run then routed in detail in 42.5 minutes (25.6 GB peak) and left no violation. Its extraction::
+
+   5_2_eco: wns -266.7 ps, tns -28084.5 ps
+   5_2_eco: hold wns -35.2 ps, tns -1254.6 ps
+   5_2_eco slow: 23620 flops 257.1 / 285.0 / 314.3 / 392.2 / 406.8 ps (min, 1%, median, 99%, max), 12 SRAMs 290.8 to 378.6 ps
+
+The fresh global route had taken other paths than route 7, so most of the repair was lost. The worst
+functional path runs from ``u_phase1_front.x1_first`` through a ``BUFx2`` that the slew repair had put on a
+net that the new route made 57.5 fF long (376 ps of slew, 403 ps in the next buffer) into 30 message
+registers at -238.2 ps. Sign-off's timing checks on this database, with fill and extraction
+(``signoff run --only corners,parasitics,slack,clocks,electrical``, build/signoff/p8e-timing), read:
+
+===========  ==================================================================================
+Check        Result
+===========  ==================================================================================
+slack        setup -288.1 ps at SS (577 endpoints, TNS -28.2 ns) on ``scan_in[2]`` into its
+             chain's first flop, -238.2 ps on the first functional path; -48.1 ps at TT;
+             hold -35.2 ps at FF (204 endpoints) on chain steps from the phase-1 to the phase-2
+             front end, the same in the shift mode
+electrical   893 pins over the slew limit at SS (worst 0.74 ns at ``u_phase2_front.x2_negative[21]``),
+             no capacitance violation; 5 ports without a buffer (``scan_out[4:7]``, ``ul_request``)
+clocks       port registers up to 58.7 ps from their mean at SS (22 of 2,139 over 50 ps); 468 clock
+             pins over 60 ps of slew at TT (worst 71.8 ps), against 166 (80.3 ps) before the ECO
+===========  ==================================================================================
+
+The scan input paths are timed in the func mode only through the scan flops' unconditional SI arcs; the
+func mode now drops them on a proof (``make scan-func-proof``). The ECO stage now routes only the changed
+nets globally and routes every net in detail along the guides that the repair was timed on. On this
+database a second repair (build folder p8f) added 2,298 cells, resized 722, reached +2.4 ps and +10.0 ps on
+its estimate, and routed its changed nets globally in about three minutes, leaving all 129,941 nets to
+route with guides. Its detailed route was not run.
