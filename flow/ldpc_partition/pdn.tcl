@@ -92,8 +92,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 # SRAM grids
 # The SRAMs' supply pins are M4 bars across the whole macro. M5 straps over
 # each macro pick them up and join the core's M6 straps.
+# The core's straps stop at this grid's halo. A row above or below a stack
+# starts at the placement halo's edge, so with the same halo here its first
+# rail lay on the straps' ends and got no via: that rail then fed its row over
+# M1 and M2 alone from beyond the stack's halo (VSS 2.19% at a clock tap above
+# the edge-sign stack in sign-off run 6). Above and below, this halo is one
+# row less than the placement halo, so the straps cross that rail.
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+set grid_halo_x $::env(MACRO_HALO_UM)
+set grid_halo_y [expr {$::env(MACRO_HALO_UM) - $row_height}]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(MACRO_NAMES) \
-  -halo [lrepeat 4 $::env(MACRO_HALO_UM)]
+  -halo [list $grid_halo_x $grid_halo_y $grid_halo_x $grid_halo_y]
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
