@@ -124,11 +124,52 @@ set trunk [clock_net clknet_tree_trunk]
 [$root_buffer findITerm Y] connect $trunk
 lappend tree_nets $trunk
 
+# Find the M5 supply pairs
+# A tap buffer and its gate clones draw the most current of any cluster, and
+# the thin M1 and M2 rails between two pairs carried most of its drop (VDD
+# 0.82% at a tap midway between pairs in sign-off run 6). Each tap cluster is
+# therefore centred on the nearest pair, where its rails meet the via stacks.
+set stripes {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+        lappend stripes [list [expr {([$box xMin] + [$box xMax]) / 2}] $supply]
+      }
+    }
+  }
+}
+set stripes [lsort -integer -index 0 -unique $stripes]
+set pair_centres {}
+foreach left [lrange $stripes 0 end-1] right [lrange $stripes 1 end] {
+  if {[lindex $left 1] ne [lindex $right 1] && [lindex $right 0] - [lindex $left 0] < [ord::microns_to_dbu 0.5]} {
+    lappend pair_centres [expr {([lindex $left 0] + [lindex $right 0]) / 2}]
+  }
+}
+if {![llength $pair_centres]} {
+  error "clock_tree: no M5 supply pair found"
+}
+puts "clock_tree: [llength $pair_centres] M5 supply pairs"
+
+# supply_x: the centre of the M5 supply pair nearest to x
+proc supply_x {x} {
+  set best [lindex $::pair_centres 0]
+  foreach centre $::pair_centres {
+    if {abs($centre - $x) < abs($best - $x)} {
+      set best $centre
+    }
+  }
+  return $best
+}
+
 # tree_level: places the buffer of one region and returns its taps as {x0 y0 x1 y1 net}
 proc tree_level {input x0 y0 x1 y1 levels name} {
   upvar tree_nets tree_nets tree_cells tree_cells
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
+  if {!$levels} {
+    set x [supply_x $x]
+  }
   set master [expr {$levels ? ($name eq "tree_" ? $::root_master : $::tree_master) : $::tap_master}]
   set prefix [expr {$levels ? "clk" : "clktap_"}]
   set buffer [place_cell $prefix$name $master [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]]
@@ -216,7 +257,7 @@ foreach group $groups {
     # and each clone's distance to its leaves is a net of its own, which the
     # balance below sizes for.
     lassign [lindex $taps $tap] x0 y0 x1 y1
-    set x [expr {($x0 + $x1) / 2}]
+    set x [supply_x [expr {($x0 + $x1) / 2}]]
     set y [expr {($y0 + $y1) / 2}]
     set index 0
     foreach cluster [split_sinks $leaf_points $::env(CLOCK_GATE_FANOUT) $gate_span] {
@@ -308,6 +349,11 @@ report_latency 4_1_cts_balanced
 report_clock_tree 4_1_cts_tree
 report_slack 4_1_cts_before_repair
 report_hold 4_1_cts_before_repair
+
+# Repair slew and load on the signal nets
+# Each gate clone's SE pin joined scan_en after placement's repair, which left
+# that net unbuffered (3.77 ns of slew at the clones in sign-off run 6).
+repair_design
 
 # Repair setup, then hold at both corners
 proc retime_tree {} {
