@@ -121,28 +121,11 @@ check_placement -verbose
 global_connect
 puts "eco: $added cells added and $resized resized, [llength $locked] held in place"
 
-# Route the changed nets globally
-# Only nets with new, resized or moved cells are routed again, and every other
-# net keeps its guides, so that the detailed route follows the routes that the
-# repair was timed on. A fresh global route of the whole block took other paths
-# and lost most of the repair (partition ECO route 1: -266.7 ps after routing
-# against +0.4 ps on the estimate).
-set congestion [file join $::env(REPORTS_DIR) 5_2_eco_congestion.rpt]
-set route_options [list -end_incremental -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
-  -congestion_report_file $congestion]
-if {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION)} {
-  lappend route_options -allow_congestion
-}
-if {[catch {global_route {*}$route_options} message]} {
-  save_stage 5_2_eco_failed.odb
-  error "eco: global route of the changed nets: $message, see $congestion"
-}
-puts "eco: changed nets routed globally"
-
-# Clear every signal wire and keep the guides
+# Clear every signal wire and keep the placement
 # With the unchanged nets' wires kept, the detailed router stopped on a pin of
-# an untouched net without an access point (DRT-1231), so eco_route.tcl routes
-# every net in detail again, along its guides.
+# an untouched net without an access point (DRT-1231), and ending the
+# incremental route over every net took far longer than a first global route,
+# so eco_route.tcl routes the block afresh in a session of its own.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {

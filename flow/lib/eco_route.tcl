@@ -1,4 +1,4 @@
-# ECO route: the repaired database routed in detail along its guides
+# ECO route: the repaired database routed again from a fresh global route
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source [block_file setup.tcl]
@@ -8,26 +8,21 @@ load_stage 5_2_eco_placed.odb both
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
-# Check the guides
-# The ECO stage leaves every net that it routed globally with guides. A net
-# without them would be routed in detail without a plan, so the stage stops.
-set unguided {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {![llength [$net getGuides]]} {
-    lappend unguided [$net getName]
-  }
+# Route globally with the block's own limits
+set congestion [file join $::env(REPORTS_DIR) 5_2_eco_congestion.rpt]
+set route_options [list -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -congestion_report_file $congestion]
+if {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION)} {
+  lappend route_options -allow_congestion
 }
-if {[llength $unguided]} {
-  error "eco_route: [llength $unguided] nets have no guides, for example [lrange $unguided 0 4]"
+if {[catch {global_route {*}$route_options -verbose} message]} {
+  save_stage 5_2_eco_failed.odb
+  error "eco_route: global route: $message, see $congestion"
 }
-puts "eco_route: every net to route has guides"
+puts "eco_route: global route done"
 
 # Route in detail
 detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_2_eco_drc.rpt] \
