@@ -291,9 +291,10 @@ cause and judged at placement or global route before the next detailed route.
      - The ECO stage's fresh global route of the whole block took other paths than the route that the repair
        was timed on, so a repair that met setup on its estimate (+0.4 ps) came back at -266.7 ps.
      - high
-     - The stage routes only the changed nets globally, keeps every other net's guides, and routes every net
-       in detail along them.
-     - the partition's ECO route 2 (run p9)
+     - Open. Routing only the changed nets globally and every net in detail along the kept guides did not
+       converge: on route 8 (run p9, 5,382 new and 1,028 resized cells) the detailed route went from 62,461
+       violations to 2,073 after 8 iterations in 72 minutes and was stopped. The stage routes afresh again.
+     - the partition's ECO routes 1 and 2
    * - L11
      - At the top, the pin buffer of each south output took the port onto a new net and left the port's name
        on the old one, so the written netlist tied the buffer's input to its own output (33 loops). The

@@ -250,9 +250,14 @@ comes on top of the 3%.
      - 0.82%
      - 2.19%
      - partition sign-off run 6
+   * - partition, new grid with the stack rails fed, routed
+     - 0.49%
+     - 0.50%
+     - partition sign-off run 7
 
-The routed partition with the new grid reads 2.19% on VSS in the rows above the edge-sign SRAM stack, which
-need a feed of their own. The top has not been routed with its new grid. The top's sign-off ir check reads 6.32% and 5.53% on the
+The partition now meets its 0.6% share. Run 6's VSS spot was the first rail above the edge-sign SRAM stack,
+which had no via to the straps over the stack's width; the grid now feeds it (*Static IR drop of
+ldpc_decoder and ldpc_partition*). The top's routed grid (run t9) has no valid drop figure yet. The top's sign-off ir check reads 6.32% and 5.53% on the
 first grid, because it feeds each partition's current into one node, and ``make ir-spread`` stands in for it
 (*Timing, clock and power checks*, *Top drop with spread partition currents*).
 
@@ -398,10 +403,10 @@ count the port budgets from different mean arrivals.
 Open items
 ----------
 
-The block is not signed off. The last whole sign-off runs are the partition's run 6 (23 checks pass, with
-slack, electrical, clocks and ir open, on its detailed route run 7 without the ECO stage) and the top's run 3
-on its old ECO database (20 checks pass), which predates the latest RTL and grids, so the top must be laid
-out again before its next whole run. The items below are those of the project's
+The block is not signed off. The last whole sign-off runs are the partition's run 7 (24 checks pass, ir
+among them, with slack, electrical and clocks open, on its detailed route 8 without an ECO) and the top's
+run 3 on its old ECO database (20 checks pass). The top is laid out again with the current RTL (run t9,
+without its ECO), and its checks so far ran with ``--only``. The items below are those of the project's
 overview (*Status*) and the sign-off pending list.
 
 .. list-table::
@@ -412,9 +417,9 @@ overview (*Status*) and the sign-off pending list.
      - State
      - Record
    * - top netlist
-     - The top is synthesized with the fix of review finding G1 and the load bus copy per column, but not
-       laid out with them or with the new grid. Until then its equivalence and crossing checks fail and
-       15 of 22 gate-level runs pass on its old netlist.
+     - Run t9 lays the top out with the fix of review finding G1 and the load bus copy per column. On its
+       netlist the equivalence and crossing checks and 24 of 24 gate-level runs pass. Its timing, slew and
+       clock checks fail without the global-route repair and the ECO, and its LVS finds one short.
      - *Gavle-LDPC design review*, *Gate-level findings*
    * - partition clock
      - 246.4 to 425.3 ps and 178.9 ps of skew against 290 ps and 50 ps, SRAM lead up to 65.3 ps against

@@ -133,3 +133,36 @@ into ``build/ir7/top2/lumped``), so the top's sign-off check will stay over 1.8%
 partition's current. The new straps were not checked for DRC, and the top was not routed with M7 at 40%.
 Where an M7 strap grazes the west pin ends of partitions 1 and 4 by 4 nm, pdngen warns 124 times that no V6
 fits. The SRAM power is the specification's estimate, so every figure here is an estimate too.
+
+Sign-off on the routed grids
+----------------------------
+
+Sign-off then ran on routed databases with the new grids. The partition's run 6 (detailed route 7) read
+0.82% on VDD and 2.19% on VSS. The VSS spot was a row above the edge-sign SRAM stack: the stack's top halo
+ends at y = 73.44 um, where the row's first rail lay on the ends of the core's M5 straps, so pdngen put no
+via on that rail over the stack's width (x = 228 to 249 um). The rail fed a clock tap, its gate clones and
+the schedule SRAM's clock buffer over M1 and M2 from x = 250 um, and the voltage file falls along it from
+0.2 to 15.3 mV. The VDD spot was a clock tap midway between two M5 pairs 5.4 um apart, whose current ran
+2.7 um along the 0.018 um rails either way.
+
+The partition grid now stops the core's straps one row short of the placement halo above and below each
+stack (``flow/ldpc_partition/pdn.tcl``), which puts via stacks on that rail every 5.4 um, and the clock
+stage centres each tap and its clones on the nearest M5 pair. The top grid is unchanged since grid 3.
+
+============================================  ============  ============  =====================================
+Run                                           VDD           VSS           Worst place
+============================================  ============  ============  =====================================
+partition sign-off run 6 (route 7)            0.82%         2.19%         VSS (231.9, 73.4), above the stack
+partition sign-off run 7 (route 8)            0.49%         0.50%         VDD (233.6, 84.0), VSS (101.4, 138.2),
+                                                                          both clock taps
+top, run t9, ``signoff run --only ir``        0.98%         0.63%         (566.7, 278.1); not valid, see below
+============================================  ============  ============  =====================================
+
+The partition is now within its 0.6% share on sign-off's own check. The top's figure is not a measure of the
+grid: that run gave each partition a power of 0 W (``"u_partition_2" "0.0"`` in its ``VDD.tcl``), so only the
+top's own cells drew current. It ran with ``--only``, on the partition views of ECO route 1, and its power
+check noted that a partition's power is only what its Liberty and ``power.macro_mw`` state. The top's share
+and the sum therefore stay unmeasured on routed grids. The own check ``make ir-spread`` was not run on run
+t9, and the linearity run at 1.25 times the load was not repeated. Maps: ``ir_run6_vdd.png``,
+``ir_run6_vss.png``, ``ir_run7_vdd.png`` and ``ir_run7_vss.png`` in ``runs/ldpc_partition``, by
+``scripts/ir_map.py`` with red at the partition's share.

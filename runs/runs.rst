@@ -419,3 +419,23 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - n/a
      - not read
      - ldpc_decoder/closure.rst
+   * - ECO route 2
+     - ldpc_partition
+     - cell ECO on detailed route 8, detailed route along the kept guides, stopped at 2,073 violations after 8 iterations; figures are the repair's estimate
+     - +0.4
+     - 0
+     - +10.0
+     - not read
+     - 2,073 (stopped)
+     - not read
+     - ldpc_partition/route.rst
+   * - detailed route t9
+     - ldpc_decoder
+     - detailed route of global route t9 without the stage's repair, filled and extracted (57 minutes, 14.0 GB)
+     - -455.7
+     - -218,370
+     - -234.4
+     - n/a
+     - 0
+     - not read
+     - ldpc_decoder/closure.rst

@@ -377,3 +377,37 @@ gatesim    24 of 24 runs pass, the twelve tests on the synthesized and on the fi
 
 Each check failed only on its pending row, which is now removed. These runs read the partition's netlist
 and views of ECO route 1.
+
+The detailed route took 57 minutes on 8 threads (14.0 GB peak) and left no violation; the route of run 3
+had taken 2 hours 13 minutes. Fill, extraction and the GDS followed on the routed database with the nets
+renamed, without the ECO stage. The final report in the flow's mode reads::
+
+   6_final: wns -455.7 ps, tns -218369.5 ps
+   6_final: hold wns -234.4 ps, tns -142976.9 ps
+
+``signoff run --only`` with every physical and timing check but levels (build/signoff/t9-signoff, 6 jobs,
+on the partition views of ECO route 1) gave:
+
+===========  ==================================================================================
+Check        Result
+===========  ==================================================================================
+pass         size, structure, placement, grid, power, parasitics, corners, sdc, constrained,
+             exceptions
+slack        setup -464.3 ps at SS from ``u_merge.mg_data[68]`` into partition 2 (2,622 endpoints),
+             -221.4 ps at TT and -106.7 ps at FF on the load bus; hold -234.4 ps at SS and -232.5 ps
+             at FF on scan chain steps into the ring control's snapshot (5,066 endpoints at FF)
+electrical   5,280 pins over the slew limit at SS (worst 1.25 ns at ``u_load.ld_data[588]``); 43
+             ports meet logic with no buffer
+clocks       240 clock pins over 60 ps of slew at TT (worst 449.9 ps in the ring control's chain);
+             port registers up to 222.6 ps from their mean at SS
+macros       the partition LEF differs from the one the layout was made with (sign-off run 5's,
+             against ECO route 1's) in 14 obstruction layers
+lvs          1 short joining VDD, VSS, ``u_unload.ul_data[202]`` and ``u_unload.ul_data[346]``; the GDS
+             merged the partition GDS of ECO route 1, while the route used sign-off run 5's LEF (a
+             likely cause, not checked)
+ir           0.98% on VDD and 0.63% on VSS, with each partition at 0 W, so not a measure of the grid
+not ended    drc and routing were still running when the session closed
+===========  ==================================================================================
+
+The scan inputs no longer appear among the worst paths in the func mode. Every other miss comes from the
+missing global-route repair and ECO.

@@ -336,8 +336,44 @@ clocks       port registers up to 58.7 ps from their mean at SS (22 of 2,139 ove
 ===========  ==================================================================================
 
 The scan input paths are timed in the func mode only through the scan flops' unconditional SI arcs; the
-func mode now drops them on a proof (``make scan-func-proof``). The ECO stage now routes only the changed
-nets globally and routes every net in detail along the guides that the repair was timed on. On this
-database a second repair (build folder p8f) added 2,298 cells, resized 722, reached +2.4 ps and +10.0 ps on
-its estimate, and routed its changed nets globally in about three minutes, leaving all 129,941 nets to
-route with guides. Its detailed route was not run.
+func mode now drops them on a proof (``make scan-func-proof``). To keep the paths that the repair was timed
+on, the ECO stage was changed to route only the changed nets globally and every net in detail along the
+kept guides. On this database a second repair (build folder p8f) added 2,298 cells, resized 722, reached
++2.4 ps and +10.0 ps on its estimate, and routed its changed nets globally in about three minutes, leaving
+all 129,941 nets to route with guides. Its detailed route was not run; ECO route 2 below tried the method.
+
+Detailed route 8 and ECO route 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run p9 (build folder p9, flow of commit ``2e47925``, merged as ``02a551d``, 3 threads to the global route, 7 for the
+detailed route and 8 for the ECO) lays out the partition again with three fixes from sign-off run 6: the
+first rail beside each SRAM stack gets via stacks from the core's M5 straps, each clock tap and its gate
+clones stand on the nearest M5 supply pair, and slew is repaired after the tree is built, which buffers
+``scan_en`` into the clones' SE pins (45 nets, 138 buffers). The clock stage put the flops at 275.0 to 334.8
+ps at SS on its estimate and met hold at +9.3 ps.
+
+====================  ==================  ==================
+Stage                 Route 7             Route 8
+====================  ==================  ==================
+global route          -450.1 ps, 126      -378.2 ps, 79
+                      overflows           overflows
+detailed route        51 min, 23.9 GB,    46.5 min, 23.3 GB,
+                      0 violations        0 violations
+extracted setup       -334.6 ps           -497.5 ps
+extracted hold        -73.7 ps            -63.5 ps
+====================  ==================  ==================
+
+Setup is in the flow's mode. Route 8's worst path runs from ``u_control.p2_token_segment_select[16]`` into
+the phase-2 high rotator's inputs.
+
+The ECO stage repaired route 8 on its extracted wires (5,382 cells added, 1,028 resized, 4,826 of them hold
+buffers) to +0.4 ps of setup and +10.0 ps of hold on its estimate, routed the changed nets globally in 14
+minutes and routed every net in detail along its guides. Its detailed route did not converge along the kept guides::
+
+   iteration   0      1      2      3      4      5      6      7      8
+   route 8     51284  11514  9966   622    24     1      0
+   ECO 2       62461  17996  15803  4347   3143   2731   2508   2177   2073 (at 90%)
+
+and was stopped after 72 minutes. A likely cause, not checked, is that the 4,826 hold buffers stand where
+the kept guides of unchanged nets leave no room, and those guides are not routed again. The stage routes afresh again, and the ECO stays open.
+Sign-off run 7 therefore judges route 8 itself, filled and extracted without the ECO stage.

@@ -93,3 +93,35 @@ buffers and 9,036 hold buffers (routing record, *Cell ECO*), and still needs its
 The VSS drop is new. The floorplan had read 0.46% before the stacks grew by the gap; the worst point now
 lies in the rows just above the three stacked edge-sign SRAMs, between their column and the schedule
 SRAM's, so those rows need a feed of their own in the grid.
+
+Run 7: stack rails fed, taps on the supply pairs
+------------------------------------------------
+
+``signoff run signoff/ldpc_partition.toml --record``, 8 jobs, 32 minutes beside the top's own checks, judged
+detailed route 8 (run p9, runs/ldpc_partition/route.rst) filled and extracted without an ECO, since ECO
+route 2 did not converge. The run used the func-mode exception on the scan inputs (``make
+scan-func-proof``). 24 checks pass, among them routing, drc, lvs, gatesim (8 of 8), equiv, crossings,
+macros, power (124.5 mW) and mutants with the extra bench. The verdict reads FAIL on ir only because its
+pending row had nothing left to cover: the drop is now within the share, and the row is removed.
+
+===========  =====================================  =====================================
+Check        Run 6 (route 7)                        Run 7 (route 8)
+===========  =====================================  =====================================
+ir           0.82% VDD, 2.19% VSS                   0.49% VDD, 0.50% VSS (pass)
+slack        setup -334.6 ps at SS; hold -73.7 ps   setup -497.5 ps at SS (480 endpoints,
+             at FF                                  TNS -35.2 ns), -46.0 ps at TT, +158.6
+                                                    ps at FF; hold -45.4 ps at SS, -55.0 ps
+                                                    at TT, -63.6 ps at FF (362 endpoints)
+electrical   1,879 slew violations at SS, worst     1,327 at SS, worst 0.77 ns; 5 ports
+             3.77 ns on the clones' SE pins         without a buffer (``scan_out[4:7]``,
+                                                    ``ul_request``)
+clocks       port registers within 53.7 ps of       within 67.9 ps (21 of 2,131 over
+             their mean at SS; 166 pins over 60     50 ps); 133 pins over 60 ps at TT,
+             ps at TT, worst 80.3 ps                worst 72.5 ps
+===========  =====================================  =====================================
+
+The worst setup path runs from ``u_control.p2_token_segment_select[16]`` into the phase-2 high rotator's
+inputs, a long net that the route took round the street; the worst hold paths are chain steps from the
+phase-2 to the phase-1 front end. The scan enable's slew is gone from the electrical misses. Cells: 114,825
+placed, 106,569 at synthesis; utilization 54.48%. Not run on this route: ``make clock-insertion
+LEVEL=partition`` and the partition's views' comparison with flat timing.

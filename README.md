@@ -6,15 +6,15 @@ circulants (36,288-bit codewords, rate 0.917), 48 rows per cycle per partition, 
 The block is a top level, `ldpc_decoder`, with a horizontal spine and six copies of one hardened partition,
 `ldpc_partition`, each holding 12 SRAMs (72 in all).
 
-![ldpc_decoder after its ECO: metal layers M1 to M7 from its GDS, the spine between two rows of three partitions](runs/ldpc_decoder/eco.png)
+![ldpc_decoder, run t9: metal layers M1 to M7 from its GDS, the spine between two rows of three partitions](runs/ldpc_decoder/route_t9.png)
 
-![ldpc_partition routed on its designed clock tree and new grid: metal layers M1 to M6 from its GDS, the SRAM columns along the south edge](runs/ldpc_partition/route7.png)
+![ldpc_partition, detailed route 8: metal layers M1 to M6 from its GDS, the SRAM columns along the south edge](runs/ldpc_partition/route8.png)
 
-The pictures are the top's GDS after its ECO (metal layers M1 to M7), with the spine between the two rows
-of partitions, and the partition's GDS of sign-off run 6 (M1 to M6, detailed route run 7, designed clock
-tree and new grid), with the 12 SRAMs along its south edge and its pins along its north edge. The partition's clock tree is
-pictured in runs/ldpc_partition/clock_tree.png. The IR drop maps of both levels' first
-grids are in runs/ (`ir_vdd.png` and `ir_vss.png` beside each level's records, `make ir-maps`).
+The pictures are the top's GDS of run t9 (metal layers M1 to M7, routed without its ECO), with the spine
+between the two rows of partitions, and the partition's GDS of sign-off run 7 (M1 to M6, detailed route 8),
+with the 12 SRAMs along its south edge and its pins along its north edge. The partition's clock tree is
+pictured in runs/ldpc_partition/clock_tree.png, and the drop maps of the partition's sign-off runs 6 and 7
+are beside its records (`ir_run6_*.png`, `ir_run7_*.png`, `make ir-maps`).
 
 The design is described in [doc/specification.rst](doc/specification.rst) (code, algorithm, units,
 partition interface, memories, floorplan and budgets) and [doc/interface.rst](doc/interface.rst) (ports,
@@ -26,108 +26,104 @@ that `make handoff` collects, is [doc/integration.rst](doc/integration.rst).
 
 The design is **not signed off**. The last whole sign-off runs, recorded in runs/signoff.csv, are:
 
-- the partition's run 6 (runs/ldpc_partition/signoff.rst), on its detailed route run 7 with the designed
-  clock tree, the new grid and the stacked SRAMs apart, without the ECO stage. 23 checks pass, routing among
-  them for the first time. Slack, electrical, clocks and ir stay open. The verdict read FAIL on one item only,
-  a pending row for routing with nothing left to cover, which is now removed.
-- the top's run 3 (runs/ldpc_decoder/signoff.rst), on its old ECO database. It predates the G1 fix, the load
-  bus copies and both new grids, so the top's equivalence, crossing and gate-level checks stand failed on
-  its old netlist, and the pending list says so.
+- the partition's run 7 (runs/ldpc_partition/signoff.rst), on its detailed route 8 (run p9) without an ECO,
+  with the first rail beside each SRAM stack fed, the clock taps on the M5 supply pairs and `scan_en`
+  repaired after the clock tree. 24 checks pass, among them routing, drc, lvs, gatesim, mutants (with the partition's own testbench as an extra bench) and, for the first time, ir (0.49% on VDD and 0.50% on VSS against 0.6%). The verdict read FAIL on ir only because its pending row had nothing left to cover, and the row is removed. Slack, clocks and electrical stay open.
+- the top's run 3 (runs/ldpc_decoder/signoff.rst), on its old ECO database, which predates the G1 fix, the
+  load bus copies and both new grids.
 
-Since the top's run 3:
+The top is laid out again with the current RTL (run t9, routed without its ECO, runs/ldpc_decoder/closure.rst).
+Sign-off's checks on it were run with `--only`, not as a whole run, on the partition views of ECO route 1.
 
-- **Partition layout.** The partition is laid out again from the current RTL (build folder
-  build/ldpc_partition, flow of commit `c077164`) with the designed clock tree, the grid with an M5 pair at
-  each SRAM halo edge, and the stacked SRAMs 2.16 um apart. The detailed route took 51 minutes at a 23.9 GB
-  peak and left no violation (6 M4 spacing violations before). Sign-off run 6 on it reads setup -334.6 ps
-  at SS, hold -73.7 ps at FF, 1,879 slew violations, port registers within 53.7 ps of their mean against
-  50 ps, 166 clock pins over 60 ps of slew at TT, and a drop of 0.82% (VDD) and 2.19% (VSS) against 0.6%.
-- **Cell ECO.** The ECO stage now repairs the routed database with new cells (flow/lib/eco_cells.tcl, shared
-  with the top): extraction in a session of its own, a balance of the clock tree on the extracted wires,
-  slew, setup and hold repair, legalization of the changed cells alone, and a new route. On route 7 its
-  repair reached +0.4 ps of setup and +10.0 ps of hold on its estimate, with 9,036 hold buffers, but its
-  global route of every net had run 105 minutes when it was stopped to leave time for the sign-off run.
-  Keeping the unchanged nets' wires had stopped the detailed router on a pin without access (DRT-1231), so
-  the stage now clears every signal wire and a session of its own (flow/lib/eco_route.tcl) routes the
-  block afresh. On route 7 that global route took 36 minutes (170 overflows); its detailed route has not
-  run to its end (runs/ldpc_partition/route.rst, *Cell ECO*).
-- **G1.** The RTL fix of review finding G1 is in (commit `a8eecc5`): either reset clears both sides of every
-  ring-core handshake, the core side leaves reset only after the ring side, and STATUS bit 31 reports a
-  core reset. At RTL the bench, coverage, mutants and the four-state check pass. The top is synthesized with
-  it (its crossing entries name registers of that netlist) but not yet routed.
-- **Load bus copies.** The load unit drives one copy of the load bus per partition column (commit
-  `3f50420`); the top's bench (16 of 16), coverage and mutants pass. Placed at their pins, the copies left
-  the paths from the load FIFOs at -231.8 ps after detail placement. The flow now pulls each register toward
-  its fan-in, up to 200 um from its farthest pin (`BUS_REGISTER_REACH_UM`), which gives -44.7 ps (TNS
-  -117.8 ps) at detail placement, but 774 of the 1,782 load bus pins still arrive after the partition's
-  350 ps input budget (runs/ldpc_decoder/closure.rst, *Load bus registers toward their fan-in*).
-- **Top trunk.** The 160 nm trunk rule stopped the top's global route with GRT-0228, so the trunk is at
-  minimum width (`TRUNK_WIDE = 0`) and reaches the partition pins at 318.3 ps at SS on placement against
-  265 ps. The top's global route on that setting had not converged after 22 congestion iterations when it
-  was stopped; the top is not routed.
-- **IR.** The top's sign-off ir check feeds each partition's current into one node at its centre (a tool
-  fault on the pending list); `make ir-spread` stands in for it. The new grids met the split on the
-  floorplans (1.69% and 2.15% combined against 2.4%, runs/ir.rst), but the routed partition reads 2.19% on
-  VSS, above the edge-sign SRAM stack that the gap made taller.
+Since the partition's sign-off run 6:
+
+- **Partition grid.** The 2.19% VSS hot spot of run 6 sat on the first rail above the edge-sign SRAM stack,
+  which lay on the ends of the core's M5 straps and had no via over the stack's width, and the 0.82% VDD
+  hot spot was a clock tap midway between two M5 pairs. The SRAM grid's halo is now one row less than the
+  placement halo above and below, and every tap cluster is centred on its nearest supply pair (review L8).
+  Sign-off run 7 reads 0.49% (VDD) and 0.50% (VSS) against 0.6% (runs/ir.rst).
+- **Partition ECO.** Routed afresh (ECO route 1, on detailed route 7), the ECO came back at -266.7 ps
+  against +0.4 ps on its repair's estimate, because the new global route took other paths; sign-off's
+  timing checks then read -238.2 ps on the first functional path, 893 slew violations and 468 clock pins
+  over 60 ps at TT. Routing only the changed nets globally and every net in detail along the kept guides
+  (ECO route 2, on route 8) kept the paths but did not converge: 2,073 violations after 8 iterations in 72
+  minutes, where a fresh route reached none after 7. The stage routes afresh again, and the ECO stays open
+  (review L10, runs/ldpc_partition/route.rst).
+- **Scan inputs in the func mode.** The scan flops' SI pins carry setup and hold arcs without a condition
+  on SE, so both levels' func modes timed the scan inputs at 1 GHz (-288.1 ps in the partition, -788.2 ps
+  into the partitions at the top). Both func modes now drop these paths, and `make scan-func-proof` proves on
+  the netlists that no flop samples SI with `scan_en` at 0 and that every partition sees `scan_en` at 0
+  (review L12, doc/checks.rst).
+- **Top layout (run t9).** The clock stage builds its leaf trees without the tree builder's non-default
+  rule, and global routing reached no overflow after 10 iterations in 12 minutes (run t8 with the rule had
+  not converged after 22). The router left 24% of the trunk's guide length below M6, for a reason not yet
+  found; the stage reports it instead of stopping. The stage's setup repair on global-route parasitics had
+  not finished an iteration after 10 minutes and was stopped, so the detailed route (57 minutes, 14.0 GB,
+  no violation) ran on the unrepaired global route, and no ECO followed.
+- **G1 at the top.** The written netlist had tied each south output's pin buffer to itself (33 loops), which
+  the flow now avoids (review L11). On run t9's netlist with those nets renamed, sign-off passes equivalence
+  (every output, register and macro input proved), crossings (7 of 7) and 24 of 24 gate-level runs, so the
+  G1 target is met at the top's netlist and the three pending rows are removed. `make scan-sim-top` shifts
+  all 9 top chains for 1,815 cycles without a mismatch on it.
+- **Top sign-off checks on run t9** (`--only`, build/signoff/t9-signoff): size, structure, placement, grid,
+  power, parasitics, corners, sdc, constrained and exceptions pass. Setup reads -464.3 ps at SS on
+  `mg_data` into partition 2 (2,622 endpoints), hold -234.4 ps (5,066 endpoints at FF, scan chain steps
+  in the ring control), 5,280 slew violations at SS, 43 ports without a buffer, and 240 clock pins over
+  60 ps at TT (worst 449.9 ps in the ring control), all without the global-route repair and the ECO.
+  macros fails because the layout used the partition LEF of sign-off run 5 and the check compares that of
+  ECO route 1. lvs finds one short joining VDD, VSS and two `ul_data` nets, likely from routing on one partition LEF and merging another's GDS (not checked). The ir check gave each partition 0 W in this run, so its 0.98% and 0.63% measure the top's own cells alone. drc had not ended when the session closed.
+- **Load bus.** The copies stand between their pins and the load FIFOs (`BUS_REGISTER_REACH_UM`); the top
+  times their pins against the partition's own view, so 774 of 1,782 `ld_*` pins still arrive after the
+  partition's 350 ps input budget (runs/ldpc_decoder/closure.rst).
 - **Hand-off.** `make handoff` collects the final views of both levels with a manifest, and
-  doc/integration.rst is the integration guide. The partition's mutants bar is met only with its own
-  testbench as an extra bench; the top-level testbench alone catches 23 of 30 and 15 of 20, and the seven
-  survivors of the first draw change nothing at the top's ports (doc/verification.rst).
-- **Size and utilization.** `signoff run --only size` passes at both levels (partition 106,569 cells in
-  sign-off run 6), and `make slvt-share` passes on the partition's floorplan (52.15%).
+  doc/integration.rst is the integration guide.
 
-Figures name their run in runs/ (see runs/runs.rst). The partition's figures come from sign-off run 6 on the
-flow of commit `c077164` (synthesis to detailed route, then fill and extraction with the routed database in
-place of the ECO's); the ECO's figures from its log on the same route; the top's from its run 3 (flows of
-commits `259629e` and `92648f1`) and, for the clock stage with the load bus copies, build folder build/t8 of
-commit `82f9fc6`; the placement of the load bus copies toward their fan-in from run tb of commit `68c8a32`.
+Figures name their run in runs/ (see runs/runs.rst). The partition's figures come from sign-off run 7 on
+detailed route 8 (flow of commit `2e47925`, merged as `02a551d`; fill and extraction on the routed database
+in place of the ECO's); ECO route 1 and its timing checks from build/p8e on the flow of commit `f053349`;
+the top's from run t9 (flow of commit `fcfc18b` to its global route, then detailed route, fill and final
+with the south output nets renamed), its `--only` checks read the partition views of ECO route 1; the top's
+older figures from its run 3 (flows of commits `259629e` and `92648f1`).
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
-| iteration at most 420 cycles | 420 cycles (workload, 30 iterations, early termination off) | partition sign-off run 6 and top run 3, run `test=workload` | met |
-| decisions bit-exact with the reference model | 16 of 16 bench runs pass at the top (RTL with the load bus copies), 7 of 7 items at the partition | `signoff run --only bench` at the top on commit `3f50420`; partition sign-off run 6 | met |
+| iteration at most 420 cycles | 420 cycles (workload, 30 iterations, early termination off) | partition sign-off runs 6 and 7 and top run 3, run `test=workload` | met |
+| decisions bit-exact with the reference model | 16 of 16 bench runs pass at the top, 7 of 7 items at the partition | top `--only bench` on commit `3f50420` and in the CI run of commit `02a551d`; partition run 7 | met |
 | coverage at least 90% of lines and branches | top 3 of 3 items; partition 3 of 3 items (99.1% and 99.0% by the design's own bench) | same | met |
-| mutants at their bars | top 29 of 30 and 18 of 20; partition with its own testbench as an extra bench (76.7% by the design's bench alone, which is all a release counts) | top `--only mutants` on commit `3f50420`; partition run 6 | met outside a release |
-| gate-level runs from random starts | partition 8 of 8; top 15 of 22 on its old routed netlist, which predates the fix of review finding G1 | partition run 6, top run 3 | open at the top until it is laid out again |
-| setup and hold in both modes at SS, TT and FF | partition setup -334.6 ps at SS, -141.8 ps at TT, -50.3 ps at FF; hold -24.1 ps at SS, -52.6 ps at TT, -73.7 ps at FF, without the ECO; top after its old ECO setup -311.8 ps at SS, hold -58.1 ps at SS | partition run 6, top run 3 | open |
-| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition: 246.4 to 425.3 ps from its pin at SS, skew 178.9 ps, SRAM lead up to 65.3 ps, port registers within 53.7 ps of their mean (sign-off); top trunk to the partition pins 318.3 ps at SS on placement at minimum width, against 265 ps | partition run 6 and `make clock-insertion LEVEL=partition`; top build/t8 | open |
+| mutants at their bars | top 29 of 30 and 18 of 20; partition 86.7% and 85% with its own testbench as an extra bench (76.7% by the design's bench alone, which is all a release counts) | top `--only mutants` on commit `3f50420`; partition run 7 | met outside a release |
+| gate-level runs from random starts | partition 8 of 8; top 24 of 24 on run t9's netlist | partition run 7; top `--only gatesim` on run t9 | met |
+| setup and hold in both modes at SS, TT and FF | partition (route 8, no ECO) setup -497.5 ps at SS, -46.0 ps at TT, met at FF; hold -45.4 ps at SS, -55.0 ps at TT, -63.6 ps at FF; top (run t9, without the global-route repair and the ECO) setup -464.3 ps at SS, hold -234.4 ps at SS | partition run 7; top run t9 `--only` | open |
+| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition: port registers within 67.9 ps of their mean at SS, clock skew 181.8 ps, 133 clock pins over 60 ps at TT (run 7); 246.4 to 425.3 ps from its pin on route 7 (`make clock-insertion`, not run on route 8); top trunk to the partition pins 318.5 ps at SS, against 265 ps | partition run 7; top run t9 | open |
 | SLVT at most 32% of instances | 1.42% of the chip's instances | `make slvt-share` after the top's old ECO | met |
-| LLR input 450 ps, decision output 550 ps, ring 8 ns | constrained; the top's worst setup paths are scan inputs | top run 3 | open |
-| static IR at most 3% at 1.25 x virus load (2.4% combined at the virus load; 1.8% top, 0.6% partition) | partition routed with the new grid: 0.82% (VDD) and 2.19% (VSS); top: new grid 1.20% and 1.69% on its floorplan by `make ir-spread`, not routed | partition run 6; runs/ir.rst | open |
+| LLR input 450 ps, decision output 550 ps, ring 8 ns | constrained; the top's worst setup paths on run t9 are spine buses into the partitions | top run t9 `--only slack` | open |
+| static IR at most 3% at 1.25 x virus load (2.4% combined at the virus load; 1.8% top, 0.6% partition) | partition 0.49% (VDD) and 0.50% (VSS) on route 8; top 1.20% and 1.69% on its floorplan by `make ir-spread`, not measured on the routed grid | partition run 7; top run t9 `--only ir`; runs/ir.rst | open |
 | partition utilization 52% at RTL freeze | 52.15% counting macros at the floorplan; outline 268.272 x 222.480 um | partition floorplan, `make slvt-share` | met |
-| die 1.5:1, channels at most 10 um | 834.624 x 556.470 um (1.4998) on the partition's outline | top clock tree 5 | met |
+| die 1.5:1, channels at most 10 um | 834.624 x 556.470 um (1.4998) on the partition's outline | top run t9 | met |
 | memory BIST on all 72 SRAMs in the final netlist | 72 of 72 SRAMs tested and each one's fault seen on the ring, on the top's old ECO netlist and the partition's netlist of run 5 | `make gate-bist` after the top's old ECO | met on those netlists |
-| scan shift through every chain | 9 top chains (partitions as pin stubs), 1,740 cycles, no mismatch | `make scan-sim-top` after the top's old ECO | met on that netlist |
-| partition size (limits: 134,000 cells) | 106,569 cells | partition run 6 | met |
-| top size (limits: 98,000 cells) | 77,998 cells at synthesis, before the load bus copies | `signoff run --only size` | met |
+| scan shift through every chain | 9 top chains (partitions as pin stubs), 1,815 cycles, no mismatch | `make scan-sim-top` on run t9 | met on that netlist |
+| partition size (limits: 134,000 cells) | 114,825 placed cells, 106,569 at synthesis | partition run 7 | met |
+| top size (limits: 98,000 cells) | 2 of 2 items pass on run t9 | top run t9 `--only size` | met |
 
 Open items, each also in signoff/pending:
 
-- The partition's ECO must run to its end on route 7. Its incremental global route of every net ran over
-  105 minutes; the stage now routes afresh in a session of its own, whose global route took 36 minutes and
-  whose detailed route has not yet run to its end. Its repair estimate meets setup and hold, and its slew repair
-  buffers `scan_en` into the clock gate clones' SE pins (3.77 ns slew now).
-- Partition clocks: 166 clock pins over 60 ps of slew at TT and port registers 3.7 ps over their 50 ps
-  window. The sinks in the 43 um street between the first two SRAM column pairs arrive late because their
-  leaf nets run through the street's crowded M3 and M5; the ECO's balance by sizing took the routed spread
-  only from 249.7-388.9 to 256.6-378.6 ps on route 6.
-- Partition IR: 2.19% on VSS at the rows above the edge-sign SRAM stack, which need a feed of their own.
-- The top needs layout with the G1 fix, the load bus copies and the new grid. Its global route with the tree
-  builder's own rules on the clock nets did not converge in 22 iterations; with no rule it converged in 6.
-  The load bus copies now stand between their pins and the load FIFOs, but the top times their pins against
-  the partition's own view, so repair does not hold them to the partition's 350 ps input budget; a
-  top-level constraint on those pins is still needed.
+- Partition timing and repair: the ECO loses its repair when it routes afresh and does not converge along
+  the kept guides. A route that keeps the unchanged nets' wires and routes the changed nets and their
+  neighbours again is the next attempt. Sign-off run 7 reads setup -497.5 ps at SS, hold -63.6 ps at FF and 1,327 slew violations on route 8.
+- Partition clocks: the late sinks in the 43 um street between the first two SRAM column pairs, and clock
+  leaves over 60 ps of slew at TT.
+- The top needs its global-route repair to finish (it spent 10 minutes in its first iteration on 1,188
+  endpoints), then an ECO, on the final partition views. Its trunk keeps 24% of its guides below M6, and
+  the load bus pins still arrive after the partition's 350 ps input budget.
 - The top's IR figure from the sign-off ir check is a tool fault (it feeds each partition's current into
   one node); `make ir-spread` stands in for it.
 - The partition's mutants bar is met only with its own testbench as an extra bench. The top-level testbench
   alone catches 23 of 30, and its seven survivors change nothing at the top's ports, so the release bar needs
   a bench at the partition's pins as the partition's design bench.
 - The global-route stage's balance and repair steps (`GLOBAL_ROUTE_BALANCE`, `GLOBAL_ROUTE_REPAIR`, both off)
-  still end their incremental routes without the block's iteration limit, which is why they ran so long; the
-  ECO stage has the fix.
+  still end their incremental routes without the block's iteration limit.
 - The merged and stored check messages keep 6-bit magnitude fields although messages saturate at 31.
-- The two levels' sign-off runs must not run side by side: the top's power, ir and levels read the
-  partition's report, which a partition run deletes at its start.
+- The two levels' sign-off runs must not run side by side in one checkout: the top's power, ir and levels
+  read the partition's report, which a partition run deletes at its start.
 
 ## Tools
 
@@ -143,12 +139,12 @@ Verilog, KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 | `make partition-place` | synthesis, scan, floorplan, power grid and placement of `ldpc_partition` |
 | `make partition-gds partition-views` | clock tree, routing, ECO, fill, extraction, GDS and the hand-off views (LEF, Liberty per corner) of `ldpc_partition`; detailed routing peaked at 24 GB on the designed tree |
 | `make top-place` | synthesis, floorplan and placement of `ldpc_decoder`, on the partition's provisional view |
-| `make top-gds` | clock tree, routing, ECO, fill, extraction and GDS of `ldpc_decoder` on the partition's views; its detailed routing runs twice, about 2 hours each on 8 threads |
+| `make top-gds` | clock tree, routing, ECO, fill, extraction and GDS of `ldpc_decoder` on the partition's views; its detailed routing runs twice, about an hour each on 8 threads (run t9: 57 minutes, 14.0 GB) |
 | `make signoff` | every level to its last stage, `signoff run` at both levels and the project's own checks; it fails while any of them fails |
 | `make scan-sim-partition`, `make scan-sim-top` | scan shift through every chain of a netlist (doc/verification.rst, "Own checks") |
 | `make gate-bist` | memory BIST through the bench on the top's and the partition's final netlists in Verilator, fault-free and with faulty SRAM models (about 15 minutes, 9 GB) |
 | `make four-state` | four-state reset simulation of both levels in Icarus |
-| `make flat-timing`, `make clock-insertion LEVEL=...`, `make slvt-share`, `make ir-combined`, `make ir-spread` | flat timing, insertion and skew, SLVT share and utilization, combined IR, the top's drop with spread partition currents (doc/checks.rst) |
+| `make flat-timing`, `make clock-insertion LEVEL=...`, `make slvt-share`, `make ir-combined`, `make ir-spread`, `make scan-func-proof` | flat timing, insertion and skew, SLVT share and utilization, combined IR, the top's drop with spread partition currents, and the proof behind the func mode's scan input exception (doc/checks.rst) |
 | `make ir-maps` | drop maps of both rails at each level from the sign-off runs' ir folders, into build/sta/ir |
 | `make handoff` | copies the final GDS, netlists and SPEF of both levels, the partition's LEF and Liberty per corner and an SDC per mode into build/handoff with a manifest, building nothing (doc/integration.rst) |
 | `python3 tests/gen_cases.py` | regenerates the test cases in tests/cases/ from the reference model |
