@@ -391,7 +391,7 @@ on the partition views of ECO route 1) gave:
 ===========  ==================================================================================
 Check        Result
 ===========  ==================================================================================
-pass         size, structure, placement, grid, power, parasitics, corners, sdc, constrained,
+pass         size, structure, placement, grid, parasitics, corners, sdc, constrained,
              exceptions
 slack        setup -464.3 ps at SS from ``u_merge.mg_data[68]`` into partition 2 (2,622 endpoints),
              -221.4 ps at TT and -106.7 ps at FF on the load bus; hold -234.4 ps at SS and -232.5 ps
@@ -406,7 +406,8 @@ lvs          1 short joining VDD, VSS, ``u_unload.ul_data[202]`` and ``u_unload.
              merged the partition GDS of ECO route 1, while the route used sign-off run 5's LEF (a
              likely cause, not checked)
 ir           0.98% on VDD and 0.63% on VSS, with each partition at 0 W, so not a measure of the grid
-not ended    drc and routing were still running when the session closed
+not ended    drc (280 of 941 windows done) and routing were stopped unfinished to free the machine
+power        passes, but with each partition at 0 W
 ===========  ==================================================================================
 
 The scan inputs no longer appear among the worst paths in the func mode. Every other miss comes from the

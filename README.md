@@ -32,8 +32,9 @@ The design is **not signed off**. The last whole sign-off runs, recorded in runs
 - the top's run 3 (runs/ldpc_decoder/signoff.rst), on its old ECO database, which predates the G1 fix, the
   load bus copies and both new grids.
 
-The top is laid out again with the current RTL (run t9, routed without its ECO, runs/ldpc_decoder/closure.rst).
-Sign-off's checks on it were run with `--only`, not as a whole run, on the partition views of ECO route 1.
+The top is laid out again with the current RTL on the partition views of sign-off run 5 (run t9, routed
+without its ECO, runs/ldpc_decoder/closure.rst). Sign-off's checks on it were run with `--only`, not as a
+whole run, and read the partition views of ECO route 1.
 
 Since the partition's sign-off run 6:
 
@@ -66,12 +67,12 @@ Since the partition's sign-off run 6:
   G1 target is met at the top's netlist and the three pending rows are removed. `make scan-sim-top` shifts
   all 9 top chains for 1,815 cycles without a mismatch on it.
 - **Top sign-off checks on run t9** (`--only`, build/signoff/t9-signoff): size, structure, placement, grid,
-  power, parasitics, corners, sdc, constrained and exceptions pass. Setup reads -464.3 ps at SS on
+  parasitics, corners, sdc, constrained and exceptions pass, and power passes with each partition at 0 W. Setup reads -464.3 ps at SS on
   `mg_data` into partition 2 (2,622 endpoints), hold -234.4 ps (5,066 endpoints at FF, scan chain steps
   in the ring control), 5,280 slew violations at SS, 43 ports without a buffer, and 240 clock pins over
   60 ps at TT (worst 449.9 ps in the ring control), all without the global-route repair and the ECO.
   macros fails because the layout used the partition LEF of sign-off run 5 and the check compares that of
-  ECO route 1. lvs finds one short joining VDD, VSS and two `ul_data` nets, likely from routing on one partition LEF and merging another's GDS (not checked). The ir check gave each partition 0 W in this run, so its 0.98% and 0.63% measure the top's own cells alone. drc had not ended when the session closed.
+  ECO route 1. lvs finds one short joining VDD, VSS and two `ul_data` nets, likely from routing on one partition LEF and merging another's GDS (not checked). The ir check gave each partition 0 W in this run, so its 0.98% and 0.63% measure the top's own cells alone. drc (280 of 941 windows done) and routing were stopped unfinished to free the machine.
 - **Load bus.** The copies stand between their pins and the load FIFOs (`BUS_REGISTER_REACH_UM`); the top
   times their pins against the partition's own view, so 774 of 1,782 `ld_*` pins still arrive after the
   partition's 350 ps input budget (runs/ldpc_decoder/closure.rst).
