@@ -123,5 +123,6 @@ clocks       port registers within 53.7 ps of       within 67.9 ps (21 of 2,131 
 The worst setup path runs from ``u_control.p2_token_segment_select[16]`` into the phase-2 high rotator's
 inputs, a long net that the route took round the street; the worst hold paths are chain steps from the
 phase-2 to the phase-1 front end. The scan enable's slew is gone from the electrical misses. Cells: 114,825
-placed, 106,569 at synthesis; utilization 54.48%. Not run on this route: ``make clock-insertion
-LEVEL=partition`` and the partition's views' comparison with flat timing.
+placed, 106,569 at synthesis; utilization 54.48%. ``make clock-insertion LEVEL=partition`` on this route
+reads 245.3 to 444.4 ps at SS (skew 199.1 ps, SRAM lead up to 68.3 ps) and 167.9 to 348.1 ps at FF, against
+246.4 to 425.3 ps on route 7. Not run on this route: the partition views' comparison with flat timing.
