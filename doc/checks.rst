@@ -414,6 +414,8 @@ routed top          partition ``6_final.v``, top              pass. 16 checks on
                                                               The ``scan_out`` pins drive 48 ``scan_out`` ports.
 placed top          partition ``6_final.v``, top              pass, with 8 to 19 buffers on ``scan_en`` and the
                     ``build/t9/3_2_detail_place.odb``         same figures otherwise
+routed t9           partition ``6_final.v`` of detailed       pass, with the same figures for condition 1 and
+                    route 8, routed top of run t9             all 48 ``scan_in`` pins from their ports
 bad partition       copy of the partition's netlist with      fail, condition 1: ``scan_in[3] reaches
                     ``scan_in[3]`` also on the ``D`` pin of   bist_start_q$_SDFF_PP0_/D (setup), which is not a
                     ``bist_start_q``                          scan flop's SI pin``, and the same for hold
