@@ -322,8 +322,8 @@ cause and judged at placement or global route before the next detailed route.
        the strip beside a partition that a later route fills.
      - medium
      - The views stage blocks every occupied layer over the whole die, so the abstract depends only on the
-       pins and the layers in use. Run t10's macros check passes, but its LVS check now reports the
-       partition cell as not drawn as in its library, where run t9 got past that item. This is open.
+       pins and the layers in use. Run t10's macros check passes. Its LVS check then reported the partition
+       cell as not drawn as in its library; that came from the GDS merge, not from the abstract (L17).
      - sign-off ``macros`` and ``lvs`` at the top
    * - L14
      - At the top, a gated clock with a few registers spread along the spine kept one leaf net over all of
@@ -342,3 +342,32 @@ cause and judged at placement or global route before the next detailed route.
      - The top's global-route stage repairs slew and load only (``GLOBAL_ROUTE_REPAIR = 0``), and setup is
        repaired by the ECO stage on the extracted wires.
      - run t10's global-route stage
+   * - L16
+     - Synthesis merges equal registers. The merge unit's three column copies of the broadcast bus
+       (``mg_data``) shared one clock gate, and the top's six partition reset registers one clock, so each
+       group became one register per bit: on run t10 one register drove the same ``mg_data`` pin of all
+       six partitions from up to 518 um away, and setup into partitions 5 and 2 read -268.0 ps and
+       -241.5 ps at SS; the one reset register reached partition 2's ``core_rst`` at -161.3 ps.
+     - high
+     - Each column's copy of ``mg_data`` has a clock gate of its own, and each partition's reset register
+       is marked keep in the RTL, which the synthesis script carries to its flop (it holds for single-bit
+       registers only). The flow fixes both groups beside the partition pins that they drive before
+       placement (``PLACED_BUSES = ld mg core``). Run t11 synthesizes 2,304 broadcast registers (768 on run
+       t10) and six reset registers, and after its global placement every ``mg_data`` register stands
+       within 202 um of its pins; ``mg_valid`` and ``mg_group`` stay one register each, up to 329 um away.
+     - run t11's bus reach report and sign-off ``slack`` at the top
+   * - L17
+     - The stock GDS merge reads the partition's GDS into the top's layout, and KLayout joins cells of the
+       same name. The top's own via cells took the partition's via shapes of the same name
+       (``VIA_VIA56_2_2_66_58`` has an M6 enclosure of 344 database units at the top and 268 in the
+       partition), so ten of the partition's via cells differed from its own GDS, and every standard cell
+       was drawn twice. Sign-off's LVS check on run t10 reported the partition cell as not drawn as in its
+       library and traced nothing. Two probes on run t10's route ruled out the abstract (the check failed
+       alike with an abstract blocked over the shapes' box) and the doubled standard cells (it failed alike
+       with them drawn once).
+     - high
+     - ``scripts/top_gds.py`` streams the top: it renames the top's via cells after the design before the
+       partition's GDS is read, leaves out the partition's copies of the library cells, and stops on a via
+       cell that both levels name, on an empty cell outside ``GDS_ALLOW_EMPTY`` and on an orphan cell. On
+       run t10's route, sign-off's LVS check passes every item (0 shorts, 0 of 121,988 nets open).
+     - sign-off ``lvs`` at the top (build t10n-lvs-topgds)

@@ -262,7 +262,7 @@ Every flop has a synchronous reset or none, since no ASAP7 scan flop has an asyn
 ``core_rst_n`` and ``ring_rst_n`` each pass a two-flop synchronizer and a registered distribution stage.
 For ``core_rst_n`` the distribution stage is one register in each top unit, placed with the logic that it
 resets, so no reset net has to cross the spine within a cycle. The partitions take their ``core_rst`` one
-register later than the top units.
+register later than the top units, from a register of their own placed beside their pins.
 
 The handshakes between the two domains take both resets. The ring control brings its core reset register into
 the ring domain through a two-flop synchronizer, and that or the ring reset holds the ring side of every
@@ -513,7 +513,8 @@ Merge round trip
 
 The partial-minimum register drives the ``pm_`` pins at cycle ``X``. The top has five register stages:
 the pair merge at each column, a transport register at the centre, the three-way merge, offset and
-saturation, and the broadcast registers at each column. The ``mg_`` pins therefore change at ``X + 5``,
+saturation, and the broadcast registers at each column (one copy of ``mg_data`` for each column, each behind
+its own clock gate). The ``mg_`` pins therefore change at ``X + 5``,
 and the partition's input register feeds its update stage at ``X + 6``, the six cycles of the plan.
 
 

@@ -20,7 +20,12 @@ PARTITION_SDC := $(SDC_FILE)
 PARTITION_BLOCK_DIR := $(BLOCK_DIR)
 PARTITION_MACRO_LIBS := $(MACRO_LIBS)
 
+# Rounds of repair on global routes ahead of the global route stage (flow/lib/route_repair.tcl)
+PARTITION_REPAIR_ROUNDS := $(if $(filter-out 0,$(ROUTE_REPAIR_ROUNDS)),$(shell seq 1 $(ROUTE_REPAIR_ROUNDS)))
+PARTITION_GLOBAL_ROUTE_INPUT := $(if $(PARTITION_REPAIR_ROUNDS),5_0_repair_$(lastword $(PARTITION_REPAIR_ROUNDS)).odb,4_cts.odb)
+
 PARTITION_ENV := env $(PARTITION_SETTINGS) RTL_FILES='$(PARTITION_RTL)' \
+	GLOBAL_ROUTE_INPUT='$(PARTITION_GLOBAL_ROUTE_INPUT)' \
 	PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS)' \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' THREADS='$(THREADS)' \
@@ -84,8 +89,24 @@ $(eval $(call partition_stage,detail_place,3_1_global_place.odb,3_2_detail_place
 # Clock tree, with repair at both corners
 $(eval $(call partition_stage,cts,3_2_detail_place.odb,4_cts.odb,$(PARTITION_BLOCK_DIR)/clock_tree.tcl,$(PARTITION_BLOCK_DIR)/clock_balance.tcl flow/lib/clock_cells.tcl flow/lib/scan_hold.tcl flow/lib/scan_order.tcl))
 
-# Global route and repair
-$(eval $(call partition_stage,global_route,4_cts.odb,5_1_global_route.odb,flow/lib/global_route.tcl,$(PARTITION_BLOCK_DIR)/clock_balance.tcl flow/lib/scan_hold.tcl flow/lib/port_hold.tcl))
+# Repair on global routes, one round a session, each on the last one's database
+# $(call partition_repair_round,ROUND,INPUT)
+define partition_repair_round
+$(PARTITION_BUILD)/repair_$1.stamp: FORCE $(PARTITION_BUILD)/$2 | $(FAST_LIBS)
+	$$(call stamp,$$@,$(PARTITION_BUILD)/$2 flow/lib/route_repair.tcl $(PARTITION_ROUTE_REPAIR_INPUTS),$$(call \
+		partition_settings,flow/lib/route_repair.tcl $(PARTITION_ROUTE_REPAIR_INPUTS)))
+
+$(PARTITION_BUILD)/5_0_repair_$1.odb: $(PARTITION_BUILD)/repair_$1.stamp
+	mkdir -p $(PARTITION_BUILD)/reports $(PARTITION_BUILD)/logs && $$(PARTITION_ENV) ROUTE_REPAIR_ROUND=$1 \
+		ROUTE_REPAIR_INPUT=$2 ROUTE_REPAIR_OUTPUT=5_0_repair_$1.odb $$(OPENROAD_RUN) flow/lib/route_repair.tcl 2>&1 | \
+		tee $(PARTITION_BUILD)/logs/5_0_repair_$1.log
+endef
+PARTITION_ROUTE_REPAIR_INPUTS = $(PARTITION_BLOCK_DIR)/clock_balance.tcl flow/lib/scan_hold.tcl flow/lib/port_hold.tcl \
+	$(PARTITION_SDC) flow/lib/setup.tcl flow/lib/checks.tcl $(PARTITION_BLOCK_DIR)/setup.tcl
+$(foreach round,$(PARTITION_REPAIR_ROUNDS),$(eval $(call partition_repair_round,$(round),$(if $(filter 1,$(round)),4_cts.odb,5_0_repair_$(shell expr $(round) - 1).odb))))
+
+# Global route, with repair where the settings ask for it
+$(eval $(call partition_stage,global_route,$(PARTITION_GLOBAL_ROUTE_INPUT),5_1_global_route.odb,flow/lib/global_route.tcl,$(PARTITION_BLOCK_DIR)/clock_balance.tcl flow/lib/scan_hold.tcl flow/lib/port_hold.tcl))
 
 # Detailed route
 $(eval $(call partition_stage,route,5_1_global_route.odb,5_2_route.odb,flow/lib/detail_route.tcl))

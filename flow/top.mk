@@ -162,12 +162,13 @@ $(eval $(call top_stage,final,5_3_fill.odb,6_final.odb,flow/lib/final.tcl))
 
 # GDS with the partition's own layout
 # The partition's GDS holds the fakeram macros as empty cells, as the partition flow streams them. It is read,
-# never made here.
+# never made here. scripts/top_gds.py merges it with the top's via cells renamed, so that the partition's cell
+# tree stays that of its own GDS.
 TOP_PARTITION_GDS := $(PARTITION_BUILD)/6_final.gds
 
 $(TOP_BUILD)/gds.stamp: FORCE $(TOP_BUILD)/6_final.odb
 	@test -f $(TOP_PARTITION_GDS) || { echo "$(TOP_PARTITION_GDS) is missing: run make partition-gds"; exit 1; }
-	$(call stamp,$@,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_PARTITION_GDS) $(TOP_MACRO_LEFS),)
+	$(call stamp,$@,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_PARTITION_GDS) $(TOP_MACRO_LEFS) scripts/top_gds.py,)
 
 $(TOP_BUILD)/klayout.lyt: $(TOP_BUILD)/gds.stamp
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -175,8 +176,8 @@ $(TOP_BUILD)/klayout.lyt: $(TOP_BUILD)/gds.stamp
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/klayout.lyt
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ldpc_decoder -rd in_def=$(TOP_BUILD)/6_final.def \
-		-rd in_files="$(GDS_FILES) $(TOP_PARTITION_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$< -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/6_gds.log
+		-rd lib_files="$(GDS_FILES)" -rd macro_files="$(TOP_PARTITION_GDS)" -rd out_file=$@ -rd tech_file=$< \
+		-r scripts/top_gds.py 2>&1 | tee $(TOP_BUILD)/logs/6_gds.log
 
 # Layout picture from the GDS, metal layers M1 to M7
 TOP_METAL_LAYERS := 19/0,20/0,30/0,40/0,50/0,60/0,70/0

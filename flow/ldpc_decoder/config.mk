@@ -42,9 +42,11 @@ SCAN_CHAINS = 8
 # Placement
 PLACE_DENSITY = 0.55
 # Spine buses whose launching registers are fixed by column before placement
-# The load unit drives one copy of the load bus for each partition column. Each copy's registers are fixed
-# between that column's two partitions for the first global placement, then pulled toward their fan-in.
-PLACED_BUSES = ld
+# The load and merge units drive one copy of their bus for each partition column, and the top one reset
+# register for each partition (core_rst). Each copy's registers are fixed beside the partition pins that they
+# drive for the first global placement, then pulled toward their fan-in. Left to the placer, the merge bus's
+# registers stood up to 518 um from the pins of partitions 2 and 5 (run t10).
+PLACED_BUSES = ld mg core
 # Farthest a fixed bus register may stand from any partition pin that it drives (um, Manhattan, as the bus
 # reach report measures it). The partition's port budget of 350 ps assumes its launching register within
 # about 250 um, which takes 60 ps of clock to output and 150 ps of wire with one repeater at the slow corner.

@@ -381,7 +381,7 @@ proc report_balance {name latency_slow latency_fast} {
 }
 
 # Spine buses whose partition port budgets assume registers within reach
-set spine_buses {ld mg pm sy ul seq}
+set spine_buses {ld mg pm sy ul seq core}
 
 # pass_through: the input of a buffer or inverter, or "" for any other cell
 proc pass_through {inst} {

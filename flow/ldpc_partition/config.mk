@@ -82,10 +82,16 @@ ECO_ROUTE_ATTEMPTS = 6
 # three minutes and more without clearing the last overflow. Repairing on
 # routes with overflow left stalls in incremental rerouting, so it is off.
 GLOBAL_ROUTE_ITERATIONS = 15
+# Share of nets, by worst slack, whose routes the congestion iterations keep (percent)
+GLOBAL_ROUTE_CRITICAL_NETS_PERCENT = 10
 # The router may end with overflow, which the congestion report shows and the detailed router meets
 GLOBAL_ROUTE_ALLOW_CONGESTION = 1
 GLOBAL_ROUTE_BALANCE = 0
 GLOBAL_ROUTE_REPAIR = 0
+# Repair runs instead in rounds of its own on global routes with few congestion
+# iterations, ahead of the global route stage (flow/lib/route_repair.tcl).
+ROUTE_REPAIR_ROUNDS = 2
+ROUTE_REPAIR_ITERATIONS = 3
 # M2 and M3 carry the rotators' dense local wiring, so they keep more spare tracks.
 ROUTING_LAYER_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.15 M5 0.15 M6 0.15
 DETAILED_ROUTE_ITERATIONS = 64

@@ -31,14 +31,6 @@ proc read_spef_corners {spef} {
   read_spef -corner fast $spef
 }
 
-# report_electrical: writes the slew, capacitance and fanout violators to a report and prints their counts
-proc report_electrical {name} {
-  set report [file join $::env(REPORTS_DIR) ${name}_electrical.rpt]
-  tee -quiet -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-  puts [format "%s: %d slew, %d capacitance and %d fanout violations" $name [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-}
-
 # Time the routed wires
 read_spef_corners [file join $::env(RESULTS_DIR) 5_2_extract.spef]
 report_slack 5_2_eco_before 50

@@ -110,6 +110,14 @@ proc report_worst_paths {name count} {
   puts "report_worst_paths: $report"
 }
 
+# report_electrical: writes the slew, capacitance and fanout violators to a report and prints their counts
+proc report_electrical {name} {
+  set report [file join $::env(REPORTS_DIR) ${name}_electrical.rpt]
+  tee -quiet -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  puts [format "%s: %d slew, %d capacitance and %d fanout violations" $name [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
 # report_hold: writes hold figures at every loaded corner and the worst paths to a report
 proc report_hold {name {paths 20}} {
   set report [file join $::env(REPORTS_DIR) ${name}_hold.rpt]

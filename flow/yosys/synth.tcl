@@ -33,6 +33,14 @@ foreach macro $::env(MACRO_NAMES) {
 read_slang {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 
+# Keep the registers that the RTL marks keep
+# Synthesis merges equal registers. A copy that must stand apart, such as one for each partition beside its
+# pins, is marked keep on its variable, and the flop that drives that variable is kept here. The attribute
+# holds for single-bit registers only: the bits of one wide register are still merged.
+select -set kept_registers w:* a:keep %i {%ci1:+$dff[Q]} {t:$dff} %i
+select -count @kept_registers
+setattr -set keep 1 @kept_registers
+
 # Keep each unit
 # The top's direct submodules are the units whose cells are counted, so they
 # stay whole modules until the end and everything below them is flattened.

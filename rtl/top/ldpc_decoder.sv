@@ -44,7 +44,7 @@ module ldpc_decoder (
 
   // core reset
   // Each unit registers core_rst_sync itself, so that no reset net spans the spine within a cycle. The
-  // partitions take one more register after the synchronizer's own distribution stage.
+  // partitions take one more register each after the synchronizer's own distribution stage.
   logic       core_rst_sync;
   logic       core_rst_partition;
   logic       core_rst;
@@ -59,7 +59,18 @@ module ldpc_decoder (
 
   always_ff @(posedge core_clk) begin
     core_rst <= core_rst_sync;
-    partition_rst <= {6{core_rst_partition}};
+  end
+
+  // One reset register for each partition, beside its pins: the six are equal registers, which synthesis would
+  // merge into one that drives all six partitions from one place, so each is marked keep.
+  for (genvar p = 0; p < 6; p++) begin : g_partition_reset
+    (* keep *) logic rst_q;
+
+    always_ff @(posedge core_clk) begin
+      rst_q <= core_rst_partition;
+    end
+
+    assign partition_rst[p] = rst_q;
   end
 
   // register ring, commands, schedule loader and BIST

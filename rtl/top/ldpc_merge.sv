@@ -276,9 +276,9 @@ module ldpc_merge (
 
   // broadcast, one register per floorplan column
   // The broadcast registers load every merged beat, also one that is suppressed, because the cancel comes too
-  // late for their clock gate. The partitions take mg_data only with mg_valid.
-  logic broadcast_clk;
-
+  // late for their clock gate. The partitions take mg_data only with mg_valid. Each column's copy has a clock
+  // gate of its own: copies behind one gate would be equal registers, which synthesis merges into one that
+  // drives all six partitions from one place.
   always_ff @(posedge clk) begin
     if (rst) begin
       mg_valid <= 1'b0;
@@ -289,15 +289,17 @@ module ldpc_merge (
     end
   end
 
-  ldpc_clock_gate u_broadcast_gate (
-    .clk        (clk),
-    .enable     (message_valid || rst),
-    .test_enable(scan_en),
-    .gated_clk  (broadcast_clk)
-  );
+  for (genvar k = 0; k < 3; k++) begin : g_broadcast
+    logic broadcast_clk;
 
-  always_ff @(posedge broadcast_clk) begin
-    for (int k = 0; k < 3; k++) begin
+    ldpc_clock_gate u_broadcast_gate (
+      .clk        (clk),
+      .enable     (message_valid || rst),
+      .test_enable(scan_en),
+      .gated_clk  (broadcast_clk)
+    );
+
+    always_ff @(posedge broadcast_clk) begin
       mg_data[MG_WIDTH*k +: MG_WIDTH] <= message_q;
     end
   end
