@@ -101,12 +101,12 @@ $(PARTITION_BUILD)/5_0_repair_$1.odb: $(PARTITION_BUILD)/repair_$1.stamp
 		ROUTE_REPAIR_INPUT=$2 ROUTE_REPAIR_OUTPUT=5_0_repair_$1.odb $$(OPENROAD_RUN) flow/lib/route_repair.tcl 2>&1 | \
 		tee $(PARTITION_BUILD)/logs/5_0_repair_$1.log
 endef
-PARTITION_ROUTE_REPAIR_INPUTS = $(PARTITION_BLOCK_DIR)/clock_balance.tcl flow/lib/scan_hold.tcl flow/lib/port_hold.tcl \
+PARTITION_ROUTE_REPAIR_INPUTS = $(PARTITION_BLOCK_DIR)/clock_balance.tcl flow/lib/scan_hold.tcl flow/lib/port_hold.tcl flow/lib/routing.tcl \
 	$(PARTITION_SDC) flow/lib/setup.tcl flow/lib/checks.tcl $(PARTITION_BLOCK_DIR)/setup.tcl
 $(foreach round,$(PARTITION_REPAIR_ROUNDS),$(eval $(call partition_repair_round,$(round),$(if $(filter 1,$(round)),4_cts.odb,5_0_repair_$(shell expr $(round) - 1).odb))))
 
 # Global route, with repair where the settings ask for it
-$(eval $(call partition_stage,global_route,$(PARTITION_GLOBAL_ROUTE_INPUT),5_1_global_route.odb,flow/lib/global_route.tcl,$(PARTITION_BLOCK_DIR)/clock_balance.tcl flow/lib/scan_hold.tcl flow/lib/port_hold.tcl))
+$(eval $(call partition_stage,global_route,$(PARTITION_GLOBAL_ROUTE_INPUT),5_1_global_route.odb,flow/lib/global_route.tcl,$(PARTITION_BLOCK_DIR)/clock_balance.tcl flow/lib/scan_hold.tcl flow/lib/port_hold.tcl flow/lib/routing.tcl))
 
 # Detailed route
 $(eval $(call partition_stage,route,5_1_global_route.odb,5_2_route.odb,flow/lib/detail_route.tcl))
@@ -114,7 +114,7 @@ $(eval $(call partition_stage,route,5_1_global_route.odb,5_2_route.odb,flow/lib/
 # Extraction of the routed wires, then slew, setup, hold and clock repair with new cells
 $(eval $(call partition_stage,extract,5_2_route.odb,5_2_extract.spef,flow/lib/extract.tcl))
 $(eval $(call partition_stage,eco,5_2_extract.spef,5_2_eco_placed.odb,flow/lib/eco_cells.tcl,$(PARTITION_BUILD)/5_2_route.odb \
-	$(PARTITION_BLOCK_DIR)/clock_balance.tcl flow/lib/scan_hold.tcl))
+	$(PARTITION_BLOCK_DIR)/clock_balance.tcl flow/lib/scan_hold.tcl flow/lib/routing.tcl))
 $(eval $(call partition_stage,eco_route,5_2_eco_placed.odb,5_2_eco.odb,flow/lib/eco_route.tcl))
 
 # Filler and decap cells, and the placement, antenna and supply checks

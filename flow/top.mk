@@ -144,14 +144,14 @@ endef
 $(eval $(call top_stage,cts,3_2_detail_place.odb,4_cts.odb,$(TOP_BLOCK_DIR)/clock_tree.tcl))
 
 # Global route and repair
-$(eval $(call top_stage,global_route,4_cts.odb,5_1_global_route.odb,$(TOP_BLOCK_DIR)/global_route.tcl))
+$(eval $(call top_stage,global_route,4_cts.odb,5_1_global_route.odb,$(TOP_BLOCK_DIR)/global_route.tcl,flow/lib/routing.tcl))
 
 # Detailed route
 $(eval $(call top_stage,route,5_1_global_route.odb,5_2_route.odb,flow/lib/detail_route.tcl))
 
 # Slew, setup and hold repair on the routed database, with the changed nets routed again
 $(eval $(call top_stage,extract,5_2_route.odb,5_2_extract.spef,flow/lib/extract.tcl))
-$(eval $(call top_stage,eco,5_2_extract.spef,5_2_eco_placed.odb,flow/lib/eco_cells.tcl,$(TOP_BUILD)/5_2_route.odb flow/lib/scan_hold.tcl))
+$(eval $(call top_stage,eco,5_2_extract.spef,5_2_eco_placed.odb,flow/lib/eco_cells.tcl,$(TOP_BUILD)/5_2_route.odb flow/lib/scan_hold.tcl flow/lib/routing.tcl))
 $(eval $(call top_stage,eco_route,5_2_eco_placed.odb,5_2_eco.odb,flow/lib/eco_route.tcl))
 
 # Filler and decap cells, and the placement, antenna and supply checks

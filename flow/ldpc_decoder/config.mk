@@ -101,9 +101,11 @@ ECO_CLOCK_BALANCE = 0
 ECO_ALLOW_SLVT = 0
 # Detailed-route attempts of the ECO route, each after clearing the nets whose pins had no access point
 ECO_ROUTE_ATTEMPTS = 6
-# The ECO's global route has the first route's limits: 100 congestion iterations and no overflow left
-GLOBAL_ROUTE_ITERATIONS = 100
-GLOBAL_ROUTE_ALLOW_CONGESTION = 0
+# Global routing, and the ECO's global route, stop after 15 congestion iterations with any overflow left to
+# the detailed router. Run t10 routed without overflow after 11; run t11, with three copies of the merge bus
+# and their fan-in across the spine, had not after 21 iterations and 56 minutes, each iteration slower.
+GLOBAL_ROUTE_ITERATIONS = 15
+GLOBAL_ROUTE_ALLOW_CONGESTION = 1
 # Setup repair on global-route estimates (flow/ldpc_decoder/global_route.tcl): off, since the ECO stage repairs
 # setup on the extracted wires and keeps every unchanged net's route
 GLOBAL_ROUTE_REPAIR = 0

@@ -1,22 +1,21 @@
 # ldpc_decoder global route
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
+source flow/lib/routing.tcl
 source [block_file setup.tcl]
 
 set ::clock_tree_built 1
 load_stage 4_cts.odb both
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+prepare_routing
 
 # Route
-# Each layer keeps the share of its tracks that the block's settings give for the detailed router.
-foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# The router stops after its iteration budget, and with overflow left only where the settings allow it.
 set congestion [file join $::env(REPORTS_DIR) 5_1_congestion.rpt]
-if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose} message]} {
+set route_options [list -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -congestion_report_file $congestion]
+if {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION)} {
+  lappend route_options -allow_congestion
+}
+if {[catch {global_route {*}$route_options -verbose} message]} {
   save_stage 5_1_global_route_failed.odb
   error "global_route: $message, see $congestion"
 }
@@ -96,7 +95,7 @@ global_route -start_incremental
 global_connect
 detailed_placement
 check_placement -verbose
-if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
+if {[catch {global_route -end_incremental {*}$route_options} message]} {
   save_stage 5_1_global_route_failed.odb
   error "global_route after repair: $message, see $congestion"
 }

@@ -78,18 +78,21 @@ ECO_ALLOW_SLVT = 1
 ECO_ROUTE_ATTEMPTS = 6
 
 # Routing
-# Global routing stops after 15 congestion iterations: past that, each took
-# three minutes and more without clearing the last overflow. Repairing on
-# routes with overflow left stalls in incremental rerouting, so it is off.
-GLOBAL_ROUTE_ITERATIONS = 15
-# Share of nets, by worst slack, whose routes the congestion iterations keep (percent)
-GLOBAL_ROUTE_CRITICAL_NETS_PERCENT = 10
+# Global routing stops after three congestion iterations. Its extra iterations
+# detour nets around the crowded tiles above the SRAM streets, and the worst
+# paths with them: on the repaired netlist of the route repair rounds, fifteen
+# iterations left 55 overflows and -235.8 ps of setup, three left 1,587
+# overflows and -24.9 ps (runs p10 and p13). The detailed router meets the
+# overflow. Setting the share of critical nets whose routes the iterations keep
+# (-critical_nets_percentage 10) changed no route (run p11).
+GLOBAL_ROUTE_ITERATIONS = 3
 # The router may end with overflow, which the congestion report shows and the detailed router meets
 GLOBAL_ROUTE_ALLOW_CONGESTION = 1
 GLOBAL_ROUTE_BALANCE = 0
+# Repair on these routes stalled in incremental rerouting over the overflow, so
+# the stage repairs nothing. Repair runs instead in rounds of a session each on
+# global routes of their own, ahead of this stage (flow/lib/route_repair.tcl).
 GLOBAL_ROUTE_REPAIR = 0
-# Repair runs instead in rounds of its own on global routes with few congestion
-# iterations, ahead of the global route stage (flow/lib/route_repair.tcl).
 ROUTE_REPAIR_ROUNDS = 2
 ROUTE_REPAIR_ITERATIONS = 3
 # M2 and M3 carry the rotators' dense local wiring, so they keep more spare tracks.

@@ -10,17 +10,13 @@
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan_hold.tcl
+source flow/lib/routing.tcl
 source [block_file setup.tcl]
 
 set ::clock_tree_built 1
 load_stage 5_2_route.odb both
-set_propagated_clock [all_clocks]
+prepare_routing
 set block [ord::get_db_block]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 if {![grt::have_routes]} {
   error "eco: 5_2_route.odb holds no global routes"
 }
@@ -78,14 +74,7 @@ if {$::env(ECO_CLOCK_BALANCE)} {
   eco_clock_balance
   report_latency 5_2_eco_after_balance
 }
-# SLVT is barred from synthesis and repair elsewhere, and allowed here where a
-# block's settings allow it, so that it goes only where a routed path needs it.
-if {$::env(ECO_ALLOW_SLVT)} {
-  unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-  foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*} {
-    set_dont_use [get_lib_cells */$pattern]
-  }
-}
+allow_slvt
 repair_design
 report_electrical 5_2_eco_after_design_repair
 repair_timing -setup -repair_tns 100

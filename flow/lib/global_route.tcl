@@ -3,31 +3,19 @@ source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan_hold.tcl
 source flow/lib/port_hold.tcl
+source flow/lib/routing.tcl
 source [block_file clock_balance.tcl]
 source [block_file setup.tcl]
 
 set ::clock_tree_built 1
 load_stage $::env(GLOBAL_ROUTE_INPUT) both
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+prepare_routing
 
 # Route
-# Each layer keeps the share of its tracks that the block's settings give for
-# the detailed router.
-foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 set congestion [file join $::env(REPORTS_DIR) 5_1_congestion.rpt]
 # The router may stop with overflow after its iteration budget, so that
 # the congestion report shows where; the detailed router then meets it.
-# Its congestion iterations detour nets around crowded tiles, and on route 8
-# they had taken the worst paths from -37.3 ps (three iterations) to -378.2 ps
-# (fifteen): the share of nets with the worst slack keeps its routes first.
-estimate_parasitics -placement
 if {[catch {global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -allow_congestion \
-  -critical_nets_percentage $::env(GLOBAL_ROUTE_CRITICAL_NETS_PERCENT) \
   -congestion_report_file $congestion -verbose} message]} {
   save_stage 5_1_global_route_failed.odb
   error "global_route: $message, see $congestion"

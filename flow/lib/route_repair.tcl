@@ -3,8 +3,10 @@
 # the partition's longest nets detour up to three times that length (route 8: a
 # net from an AO21x1 read 12.9 fF on the estimate and 35.3 fF extracted), so the
 # repair after the clock tree misses their delay: slack read +3.4 ps after the
-# tree and -378.2 ps on route 8's global routes. Each round routes the block
-# globally with few congestion iterations, writes those routes' parasitics to a
+# tree and -378.2 ps on route 8's global routes, where the congestion iterations
+# had detoured them. Each round routes the block globally with as few congestion
+# iterations as the global route stage (three: -37.3 ps on the same netlist),
+# writes those routes' parasitics to a
 # SPEF, repairs slew, capacitance and setup on it (hold too in the last round),
 # legalizes and saves the database that the next round or the global route stage
 # reads. Nets that a repair changes are estimated from their placement until the
@@ -16,6 +18,7 @@ source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/scan_hold.tcl
 source flow/lib/port_hold.tcl
+source flow/lib/routing.tcl
 source [block_file clock_balance.tcl]
 source [block_file setup.tcl]
 
@@ -25,19 +28,18 @@ set name 5_0_repair_$round
 
 set ::clock_tree_built 1
 load_stage $::env(ROUTE_REPAIR_INPUT) both
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+prepare_routing
 set congestion [file join $::env(REPORTS_DIR) ${name}_congestion.rpt]
 global_route -congestion_iterations $::env(ROUTE_REPAIR_ITERATIONS) -allow_congestion \
   -congestion_report_file $congestion
 # The SPEF is written once for each corner, with the corner's name appended
 set spef [file join $::env(RESULTS_DIR) ${name}.spef]
 estimate_parasitics -global_routing -spef_file $spef
+
+# The pads' delay steps retime after each one (scan_hold.tcl)
+proc retime_tree {} {
+  sta::worst_slack_cmd max
+}
 
 # Time on the routes' parasitics, with the placement estimate for changed nets
 estimate_parasitics -placement
@@ -48,15 +50,8 @@ report_slack ${name}_before
 report_hold ${name}_before
 report_electrical ${name}_before
 
-# Repair
-# SLVT is allowed where the block's settings allow it in the ECO, so that it
-# goes where a routed path needs it.
-if {$::env(ECO_ALLOW_SLVT)} {
-  unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-  foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*} {
-    set_dont_use [get_lib_cells */$pattern]
-  }
-}
+# Repair, with SLVT where the block's settings allow it in the ECO
+allow_slvt
 repair_design
 repair_timing -setup -repair_tns 100
 if {$last} {

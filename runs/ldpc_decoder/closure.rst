@@ -462,18 +462,33 @@ clocks       22 register clock pins over 60 ps at TT (worst 146.4 ps at
              ``u_ring_control.snapshot[195]``); port registers up to 50.9 ps (SS), 56.6 ps (TT) and
              59.9 ps (FF) from their mean, one of 2,466 over 50 ps
 lvs          the partition's cell is reported as not drawn as in its library, so no connection was
-             traced. Run t9, laid out on an abstract blocked over its shapes' box, got past this item,
-             so the likely cause is the abstract blocked over the whole die (review L13). A run of the
-             check with the route's own abstract named for the partition failed the same way, which
-             does not settle it, since the database keeps the abstract that it was laid out on. An
-             attempt to swap the database's obstructions by script left them unchanged
+             traced; the cause was the GDS merge, not the abstract (see below)
 not run      drc, routing, antenna (the kit has none), and the RTL-level checks, unchanged since
              the last runs
 ===========  ==================================================================================
 
 The power check counts each partition at its own run's 124.5 mW (764.5 mW for the block), and the ir
 check reads 2.12% (VDD) and 2.16% (VSS), both at the one node into which it feeds partition 2's current
-(runs/ir.rst).
+(runs/ir.rst). Run again with signoff 1.6d (build/signoff/t10n-ir), it reads the same figures at the same
+node.
+
+The LVS miss came from the GDS merge (review L17). Three runs of ``signoff run --only lvs`` on the same
+route settle it:
+
+==========================================================  ==========================================
+GDS and abstract                                            ``lvs``
+==========================================================  ==========================================
+stock merge, route 8's abstract over the shapes' box (the    gds/cells fails as above
+abstract of the views before commit ``0ba0e61``)
+stock merge with every standard cell drawn once (the         gds/cells fails as above
+doubled copies removed by script)
+``scripts/top_gds.py``: the top's via cells renamed before   every item passes: 0 shorts, 0 of 121,988
+the partition's GDS is read                                  nets open, 0 of 509 ports without a label
+==========================================================  ==========================================
+
+The stock merge had joined ten of the partition's via cells with the top's via cells of the same name and
+different shapes (``VIA_VIA56_2_2_66_58``: an M6 enclosure of 344 database units at the top, 268 in the
+partition). The top's GDS stage now uses ``scripts/top_gds.py``, and the pending row for lvs is removed.
 
 Flat timing (``make flat-timing``) on run t10's route without the ECO and route 8 of the partition, each
 with its own SPEF, read in the func mode:

@@ -418,3 +418,37 @@ only from 13,732 to 7,413 over iterations 2 to 7 (about four minutes each), wher
 after iteration 6, and it was stopped to free the machine. So keeping the wires missed as well, and no ECO
 of the partition has been routed with its repair kept. Its database is build/pe3 (5_2_eco_placed.odb
 after both one-off scripts, which are not in the repository).
+
+Repair on global routes (runs p10 to p13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Route 8's repair after the clock tree read +3.4 ps of setup on the placement estimate, and its global
+routes -378.2 ps on the same netlist. On the extracted route, the worst path's net from an ``AO21x1`` reads
+35.3 fF against 12.9 fF on the estimate: the longest nets detour up to three times their Steiner length.
+Over a sample of 5,746 signal nets, extracted wire capacitance is 1.20 times the estimate (1.26 times on
+nets over 5 fF), so no scale of the estimate's wire RC would have shown these detours.
+
+The detours come from the global router's congestion iterations. Routed with three of them, route 8's clock
+tree database reads -37.3 ps; with route 8's fifteen, -378.2 ps. Each run below starts from route 8's
+clock tree database (4_cts.odb), on the flow of this commit and 4 threads; a round (flow/lib/route_repair.tcl)
+routes globally, writes the routes' parasitics to a SPEF, repairs on it, legalizes and saves.
+
+=======  =================================================  =============  =============  ========
+Run      Stages                                             Setup (ps)     Hold (ps)      Overflow
+=======  =================================================  =============  =============  ========
+route 8  global route, 15 iterations, no repair             -378.2         -49.1          79
+p11      the same, with ``-critical_nets_percentage 10``    -378.2         -49.1          79
+         (no route changed)
+p10      round 1 (3 iterations): before / after repair      -30.2 / +3.1   -44.9 / -44.9
+p10      round 2 (3 iterations), with hold: before / after  -65.4 / +3.1   -36.2 / +10.0
+p10      global route of round 2, 15 iterations             -235.8         -54.6          55
+p12      round 1 at 15 iterations on p10's round 1:         -490.9 / +0.6  -68.1 / +10.0
+         before / after (stopped before its global route)
+p13      global route of round 2, 3 iterations              -24.9          -19.7          1,587
+=======  =================================================  =============  =============  ========
+
+Figures before and after a round are read on the round's SPEF, with nets that the repair changed estimated
+from their placement. Repair on the routes themselves (incremental global routing) did not finish its first
+iteration in 35 minutes and was stopped. The partition's global route stage now stops after three congestion
+iterations (``GLOBAL_ROUTE_ITERATIONS``), after two repair rounds (``ROUTE_REPAIR_ROUNDS``), and leaves the
+overflow to the detailed router; run p13 is that flow.
