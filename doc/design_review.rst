@@ -371,3 +371,19 @@ cause and judged at placement or global route before the next detailed route.
        cell that both levels name, on an empty cell outside ``GDS_ALLOW_EMPTY`` and on an orphan cell. On
        run t10's route, sign-off's LVS check passes every item (0 shorts, 0 of 121,988 nets open).
      - sign-off ``lvs`` at the top (build t10n-lvs-topgds)
+   * - L18
+     - The partition's repair after the clock tree timed each net on its Steiner estimate, and global
+       routing's congestion iterations then detoured the longest nets up to three times that length: route 8
+       read +3.4 ps of setup after the tree, -378.2 ps on its global routes and -497.5 ps extracted, and
+       repair at global route was off because incremental rerouting stalled on the overflow. Every later
+       ECO on route 8 had to repair about 5,400 cells at once, and none of three routes kept its repair
+       (L10).
+     - high
+     - Two repair rounds (``flow/lib/route_repair.tcl``) each route the block globally with three congestion
+       iterations, write the routes' parasitics to a SPEF, repair slew, setup and (in the last round) hold
+       on it and legalize. The global route stage then stops after three congestion iterations and leaves
+       its overflow to the detailed router. Run p13 (on route 8's clock tree) reads -24.9 ps on its global
+       routes with 1,587 overflows, routes in detail without a violation in 45.8 minutes at 23.5 GB, and reads
+       -65.4 ps of setup and -15.8 ps of hold extracted, where route 8 read -497.5 ps and -63.6 ps; its ECO
+       estimate is +2.8 ps and +10.0 ps with 2,380 cells added and 934 resized.
+     - runs p10 to p13 (runs/ldpc_partition/route.rst), sign-off ``slack`` of the partition
