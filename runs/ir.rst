@@ -155,6 +155,8 @@ Run                                           VDD           VSS           Worst 
 partition sign-off run 6 (route 7)            0.82%         2.19%         VSS (231.9, 73.4), above the stack
 partition sign-off run 7 (route 8)            0.49%         0.50%         VDD (233.6, 84.0), VSS (101.4, 138.2),
                                                                           both clock taps
+partition sign-off run 8 (run p13)            0.48%         0.50%         VDD (233.6, 84.0), VSS (101.4, 138.2),
+                                                                          the same clock taps
 top, run t9, ``signoff run --only ir``,       0.98%         0.63%         (566.7, 278.1); not valid, see below
 partitions at 0 W
 top, run t9, ``signoff run --only power,ir``  2.11%         2.15%         the lumped node of ``u_partition_2``
@@ -164,6 +166,8 @@ top, run t9, ``make ir-spread``               1.18%         1.66%         VDD pa
 top, run t9, ``make ir-spread``, 1.25 times   1.48%         2.07%         the same places
 the load (build/sta/ir_spread_t9_125)
 top, run t10 (no ECO), sign-off's ir check    2.12%         2.16%         the lumped node of ``u_partition_2``
+top, run t10, sign-off's ir check, signoff    2.12%         2.16%         the same node
+1.6d (build/signoff/t10n-ir)
 top, run t10 (no ECO), ``make ir-spread``     1.18%         1.66%         as on run t9
 ============================================  ============  ============  =====================================
 

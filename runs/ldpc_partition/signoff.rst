@@ -126,3 +126,39 @@ phase-2 to the phase-1 front end. The scan enable's slew is gone from the electr
 placed, 106,569 at synthesis; utilization 54.48%. ``make clock-insertion LEVEL=partition`` on this route
 reads 245.3 to 444.4 ps at SS (skew 199.1 ps, SRAM lead up to 68.3 ps) and 167.9 to 348.1 ps at FF, against
 246.4 to 425.3 ps on route 7. Not run on this route: the partition views' comparison with flat timing.
+
+Run 8: repair on global routes, no ECO
+--------------------------------------
+
+``signoff run signoff/ldpc_partition.toml --record``, 6 jobs, 46 minutes beside the top's checks and an ECO
+route, judged run p13 (runs/ldpc_partition/route.rst, *Repair on global routes*): route 8's clock tree
+database, two repair rounds on global routes of three congestion iterations, a global route of three
+iterations, a detailed route without violations (45.8 minutes, 23.5 GB at 8 threads, no swap needed), then
+fill and extraction without the ECO stage (build folder p13n, flow of commit ``abd2345``). 25 checks pass,
+among them routing, drc, lvs, ir, gatesim (8 of 8), equiv, macros, power and mutants; slack, clocks and
+electrical stay open, and the verdict reads SIGNOFF OPEN.
+
+===========  =====================================  =====================================
+Check        Run 7 (route 8)                        Run 8 (run p13)
+===========  =====================================  =====================================
+ir           0.49% VDD, 0.50% VSS (pass)            0.48% VDD, 0.50% VSS (pass)
+slack        setup -497.5 ps at SS (480 endpoints,  setup -65.4 ps at SS (30 endpoints,
+             TNS -35.2 ns), -46.0 ps at TT, +158.6  TNS -0.62 ns), +166.0 ps at TT, +268.3
+             ps at FF; hold -45.4 ps at SS, -55.0   ps at FF; hold +5.1 ps at SS, -7.1 ps
+             ps at TT, -63.6 ps at FF (362          at TT (5 endpoints), -15.8 ps at FF
+             endpoints)                             (71 endpoints)
+electrical   1,327 at SS, worst 0.77 ns; 5 ports    392 at SS, worst 0.53 ns; the same 5
+             without a buffer (``scan_out[4:7]``,   ports without a buffer
+             ``ul_request``)
+clocks       within 67.9 ps (21 of 2,131 over       port registers within 47.9 ps of their
+             50 ps); 133 pins over 60 ps at TT,     mean at SS (pass); 148 pins over 60 ps
+             worst 72.5 ps                          at TT, worst 72.8 ps
+power        124.5 mW                               124.1 mW
+===========  =====================================  =====================================
+
+The worst setup path runs from ``u_writes.g_read_select[5].select[1]`` into the write data of the fifth
+posterior SRAM; the worst hold paths are scan chain steps within the write buffer
+(``u_writes.entry_data[1439]`` into ``entry_data[290]``). Cells: 117,751 placed, 100,445 logic cells by the
+size check. The ECO stage on the same route (2,380 cells added and 934 resized, +2.8 ps and +10.0 ps on its
+estimate) was still in its detailed route when this was written. Not run on this route: ``make
+clock-insertion`` and the views' comparison with flat timing.
