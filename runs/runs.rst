@@ -479,3 +479,93 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - 7,413 (stopped)
      - not read
      - ldpc_partition/route.rst
+   * - route repair p10, round 1
+     - ldpc_partition
+     - repair on global routes of three congestion iterations, from route 8's clock tree
+     - +3.1 (on the round's SPEF)
+     - 0.0
+     - -44.9
+     - not read
+     - not routed
+     - not read
+     - ldpc_partition/route.rst
+   * - route repair p10, round 2
+     - ldpc_partition
+     - second round, with hold repair and scan pads
+     - +3.1 (on the round's SPEF)
+     - 0.0
+     - +10.0
+     - not read
+     - not routed
+     - not read
+     - ldpc_partition/route.rst
+   * - global route p10
+     - ldpc_partition
+     - global route of round 2 with fifteen congestion iterations (the detours come back)
+     - -235.8
+     - -15,183
+     - -54.6
+     - 55
+     - not routed
+     - not read
+     - ldpc_partition/route.rst
+   * - global route p11
+     - ldpc_partition
+     - route 8's clock tree, fifteen iterations with -critical_nets_percentage 10 (no route changed)
+     - -378.2
+     - -28,855
+     - -49.1
+     - 79
+     - not routed
+     - not read
+     - ldpc_partition/route.rst
+   * - global route p13
+     - ldpc_partition
+     - global route of round 2 with three congestion iterations
+     - -24.9
+     - -50
+     - -19.7
+     - 1,587
+     - not routed
+     - not read
+     - ldpc_partition/route.rst
+   * - detailed route p13
+     - ldpc_partition
+     - detailed route (45.8 minutes, 23.5 GB, 8 threads), filled and extracted without the ECO (build p13n); sign-off run 8
+     - -65.4
+     - -622
+     - -15.8
+     - n/a
+     - 0
+     - 17,556
+     - ldpc_partition/signoff.rst
+   * - clock tree t11
+     - ldpc_decoder
+     - clock tree with one mg_data copy per column and a reset register per partition
+     - -28.8
+     - -335
+     - -102.0
+     - n/a
+     - n/a
+     - not read
+     - ldpc_decoder/closure.rst
+   * - global route t11
+     - ldpc_decoder
+     - stopped: 3,348 overflows in the spine's middle after 15 iterations, then repair stalled on the incremental reroute
+     - -324.8 (before repair)
+     - -53,109
+     - -144.4
+     - 3,348
+     - not routed
+     - not read
+     - ldpc_decoder/closure.rst
+   * - top t10m
+     - ldpc_decoder
+     - run t10's route without the ECO with run p13's partition views, signoff --only
+     - -260.9
+     - not read
+     - -118.3
+     - n/a
+     - 0
+     - not read
+     - ldpc_decoder/closure.rst

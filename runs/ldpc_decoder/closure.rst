@@ -512,3 +512,50 @@ hold, as the --only slack check at the top also shows through the partition's vi
 ``u_ring_control.snapshot[247]``, behind its register group buffer and the ring's balance, and the SRAMs
 lead their launch flops by up to 79.0 ps. The fast corner had not finished when this was written.
 
+
+Run t10 with run p13's partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run p13's abstract is identical to route 8's (review L13), so run t10's layout takes the new partition
+views unchanged. Build t10m is run t10's filled route without the ECO, its GDS merged by
+``scripts/top_gds.py`` with run p13's partition GDS. ``signoff run --only slack,clocks,electrical,lvs,macros``
+(build/signoff/t10m-timing, 4 jobs, beside the partition's sign-off run 8): lvs passes every item and
+macros 7 of 7; setup reads -260.9 ps at SS on ``u_merge.mg_data[211]`` into partition 5 (1,478 endpoints),
+-4.5 ps at TT and met at FF; hold -109.2 ps at SS, -115.0 ps at TT and -118.3 ps at FF on the same scan
+chain steps into the ring control's snapshot; 1,454 slew violations at SS; the clock figures are run
+t10's (22 register clock pins over 60 ps at TT, port registers up to 50.9 ps from their mean at SS). The
+top's own paths dominate: the partition's new views moved setup by 7 ps.
+
+Run t11
+-------
+
+Run t11 (build folder t11, 6 threads, flows of commits ``191e0f0`` and ``abd2345``) lays out the top with one
+``mg_data`` copy per column behind its own clock gate and one reset register per partition (review L16),
+on route 8's partition views. Synthesis keeps 2,304 broadcast registers (768 on run t10) and six reset
+registers; the units' cells grow from 79,279 to 80,282 at synthesis. The flow fixes the ``ld``, ``mg`` and
+``core`` registers beside their pins (3,207 registers, 3.0 um from their targets on average) and then pulls
+them toward their fan-in within 200 um.
+
+=====================================  ==============  ==============  =================================
+Stage                                  Setup (ps)      Hold (ps)       Note
+=====================================  ==============  ==============  =================================
+global placement                       -701.0                          run t10: -851.6
+clock tree, before repair              -359.9          -129.4          run t10: -456.1, -165.5
+clock tree                             -28.8           -102.0          run t10: -159.5, -78.5
+global route, before repair            -324.8          -144.4          3,348 overflows after 15
+                                                                       iterations (run t10: none
+                                                                       after 11)
+=====================================  ==============  ==============  =================================
+
+After its global placement, every ``mg_data`` register stands within 202 um of the partition pins that it
+drives (run t10: up to 518 um); ``mg_valid`` and ``mg_group`` remain one register each, up to 329 um away.
+
+The global route with the stage's 100 congestion iterations had not removed its overflow after 21
+iterations and 56 minutes, each iteration slower than the last, and was stopped. Capped at 15 iterations
+with the overflow allowed, it left 3,348 overflows (M7 2,060, M6 853, M4 288, M2 146): every marker of its
+congestion report is horizontal and lies at x 300 to 500 um, y 200 to 350 um, the middle of the spine
+where the merge unit's ``message_q`` nets fan out to the three copies. Its worst path before repair is a
+``BUFx12`` driving 93 fF into ``u_load.ld_data[690]`` at 1,420 ps of slew. ``repair_design`` on those
+routes then stayed in its first iteration for 55 minutes (the incremental reroute over the overflow, as on
+the partition) and the run was stopped to free memory for the partition's sign-off run 8 and its ECO. The
+spine's congestion at the merge unit needs a fix before the top is routed again.

@@ -105,7 +105,7 @@ the top's G1, scan and drop figures from run t9 (flow of commit `fcfc18b`); its 
 | mutants at their bars | top 29 of 30 and 18 of 20; partition 86.7% and 85% with its own testbench as an extra bench (76.7% by the design's bench alone, which is all a release counts) | top `--only mutants` on commit `191e0f0`; partition run 8 | met outside a release |
 | gate-level runs from random starts | partition 8 of 8; top 24 of 24 on run t9's netlist | partition run 8; top `--only gatesim` on run t9 | met |
 | setup and hold in both modes at SS, TT and FF | partition (run p13, no ECO) setup -65.4 ps at SS, met at TT and FF; hold met at SS, -7.1 ps at TT, -15.8 ps at FF; top (run t10, no ECO, with run p13's views) setup -260.9 ps at SS, -4.5 ps at TT, met at FF; hold -109.2 ps at SS, -115.0 ps at TT, -118.3 ps at FF | partition run 8; top `--only` in build t10m | open |
-| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition: port registers within 67.9 ps of their mean at SS, clock skew 181.8 ps, 133 clock pins over 60 ps at TT (run 7); 245.3 to 444.4 ps from its pin at SS, SRAM lead up to 68.3 ps (`make clock-insertion` on route 8); top: port registers within 50.9 ps of their mean at SS, 22 clock pins over 60 ps at TT, every sink 659.3 to 1040.7 ps from the block pin at SS (`make clock-insertion LEVEL=top`, run t10 with route 8); trunk to the partition pins 368.8 to 393.6 ps at SS on the global-route estimate, against 265 ps | partition run 7; top run t10 | open |
+| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition (run p13): port registers within 47.9 ps of their mean at SS (pass), 148 clock pins over 60 ps at TT (sign-off run 8); every sink 244.9 to 372.3 ps from its pin at SS (skew 127.4 ps; route 8: 245.3 to 444.4 ps, 199.1 ps) and 167.6 to 276.9 ps at FF, SRAM lead up to 72.1 ps (`make clock-insertion` on run p13); top: port registers within 50.9 ps of their mean at SS, 22 clock pins over 60 ps at TT, every sink 659.3 to 1040.7 ps from the block pin at SS (`make clock-insertion LEVEL=top`, run t10 with route 8); trunk to the partition pins 368.8 to 393.6 ps at SS on the global-route estimate, against 265 ps | partition run 8 and build/sta_p13; top run t10 | open |
 | SLVT at most 32% of instances | 1.42% of the chip's instances | `make slvt-share` after the top's old ECO | met |
 | LLR input 450 ps, decision output 550 ps, ring 8 ns | constrained; on run t10 one output misses by 18.2 ps at SS (`llr0_ready`), and the top's worst setup paths are spine buses into the partitions | top `--only slack` in build t10m | open |
 | static IR at most 3% at 1.25 x virus load (2.4% combined at the virus load; 1.8% top, 0.6% partition) | partition 0.48% (VDD) and 0.50% (VSS) on run p13 (0.49% and 0.50% on route 8); top 1.18% and 1.66% on run t9's routed grid by `make ir-spread`; sums 1.67% and 2.16%, and 2.09% and 2.70% at 1.25 times the load | partition runs 7 and 8; top run t9, runs/ir.rst | met by the own check; sign-off's top figure open (tool) |
