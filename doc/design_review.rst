@@ -297,8 +297,12 @@ cause and judged at placement or global route before the next detailed route.
        minutes and was stopped. Keeping the wires of every unchanged net (ECO route 3) stopped three times in
        the router's third iteration on a pin without an access point (DRT-1231), each time on a net that had
        kept its wires, after the stage had also cleared the nets beside the changed cells and every scan net.
-       The stage keeps the unchanged nets' wires and retries after each such stop.
-     - the partition's ECO routes 1 to 3
+       The stage keeps the unchanged nets' wires and retries after each such stop. On run p13's route (L18),
+       a fourth ECO route with the same rules converged without a stop (0 violations after 52.3 minutes)
+       but extracted at -1,428.8 ps of setup and -754.7 ps of hold: the clock nets among the neighbours'
+       nets were routed again and grew (the clock gates' output nets up to eight times), so the launch
+       clocks came 400 ps late. Open: the next ECO keeps every clock net's wires.
+     - the partition's ECO routes 1 to 4
    * - L11
      - At the top, the pin buffer of each south output took the port onto a new net and left the port's name
        on the old one, so the written netlist tied the buffer's input to its own output (33 loops). The

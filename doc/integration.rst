@@ -406,10 +406,10 @@ count the port budgets from different mean arrivals.
 Open items
 ----------
 
-The block is not signed off. The last whole sign-off runs are the partition's run 7 (24 checks pass, ir
-among them, with slack, electrical and clocks open, on its detailed route 8 without an ECO) and the top's
-run 3 on its old ECO database (20 checks pass). The top is laid out again with the current RTL on the
-partition's route 8 views (run t10, without its ECO), and its checks so far ran with ``--only``. The items below are those of the project's
+The block is not signed off. The last whole sign-off runs are the partition's run 8 (25 checks pass, ir
+among them, with slack, electrical and clocks open, on run p13 without an ECO) and the top's run 3 on its
+old ECO database (20 checks pass). The top's latest route is run t10 (without its ECO), read with run p13's
+partition views, and its checks so far ran with ``--only``. The items below are those of the project's
 overview (*Status*) and the sign-off pending list.
 
 .. list-table::
@@ -422,30 +422,30 @@ overview (*Status*) and the sign-off pending list.
    * - top netlist
      - Run t10 lays the top out with the fix of review finding G1 and the load bus copy per column. On its
        netlist the equivalence and crossing checks and 24 of 24 gate-level runs pass. Its timing, slew and
-       clock checks fail without the ECO, and its LVS reports the partition's cell as not drawn as in its
-       library.
+       clock checks fail without the ECO. Its LVS passes every item since the top's GDS is merged with its
+       via cells renamed (review L17). The RTL now has one merge bus copy per column and one reset
+       register per partition (review L16); run t11 with them stopped at its global route.
      - *Gavle-LDPC design review*, *Gate-level findings*
    * - partition clock
-     - 245.3 to 444.4 ps and 199.1 ps of skew against 290 ps and 50 ps, SRAM lead up to 68.3 ps against
-       25 ps, on detailed route 8 without the ECO's balance. The late sinks sit in the street between the
-       first two SRAM column pairs, whose leaf nets run through crowded M3 and M5. The 290 ps also needs
-       fewer or faster stages.
+     - 244.9 to 372.3 ps and 127.4 ps of skew against 290 ps and 50 ps, SRAM lead up to 72.1 ps against
+       25 ps, on run p13 without the ECO (route 8: 245.3 to 444.4 ps, 199.1 ps). The port registers lie
+       within 47.9 ps of their mean (sign-off run 8, pass). The 290 ps also needs fewer or faster stages.
      - *Clock tree of ldpc_partition*
    * - clock across the block
      - 627.5 to 945.5 ps and 318.0 ps of skew against 595 ps and 100 ps, on the old trees.
      - *Timing, clock and power checks*
    * - partition setup and hold
-     - Sign-off run 7, without the ECO: setup -497.5 ps at SS and -46.0 ps at TT, hold -45.4 ps at SS,
-       -55.0 ps at TT and -63.6 ps at FF. The ECO with new cells reaches +0.4 ps and +10.0 ps on its own
-       estimate, and none of three routes of it has kept that repair.
+     - Sign-off run 8, on run p13 without the ECO: setup -65.4 ps at SS (30 endpoints), met at TT and FF;
+       hold -7.1 ps at TT and -15.8 ps at FF. Its ECO routed clean but routed clock nets again and came back
+       at -1,428.8 ps; four ECO routes have missed (review L10).
      - *Routing of ldpc_partition*
    * - partition slew
-     - 1,879 pins over the slew limit at SS (worst 3.77 ns on the clock gate clones' SE pins) and 12
-       outputs over the capacitance limit in sign-off run 6, without the ECO.
+     - 392 pins over the slew limit at SS (worst 0.53 ns) and 5 ports without a buffer in sign-off run 8,
+       without the ECO.
      - *Sign-off of ldpc_partition*
    * - top setup and hold
-     - Run t10 without the ECO: setup -268.0 ps at SS on the merge bus into the partitions, -8.9 ps at TT,
-       hold -118.3 ps at FF on scan chain steps. Its ECO route with kept wires came back at -401.6 ps of
+     - Run t10 without the ECO, with run p13's views: setup -260.9 ps at SS on the merge bus into the
+       partitions, -4.5 ps at TT, hold -118.3 ps at FF on scan chain steps; flat setup -507.0 ps at SS. Its ECO route with kept wires came back at -401.6 ps of
        setup and -32.2 ps of hold, one rerouted net having run a long detour.
      - *Trunk, load bus and scan inputs of ldpc_decoder*
    * - top clock slew
@@ -460,7 +460,7 @@ overview (*Status*) and the sign-off pending list.
        routed grid it meets the split: 1.18% and 1.66% for the top, 1.67% and 2.16% in sum.
      - *Static IR drop of ldpc_decoder and ldpc_partition*
    * - partition routing
-     - Met: sign-off run 6 passes routing on detailed route run 7, with the stacked SRAMs 2.16 um apart.
+     - Met: sign-off run 8 passes routing and drc on run p13, with the stacked SRAMs 2.16 um apart.
      - *Sign-off of ldpc_partition*
    * - top DRC
      - 56 M6.W.3 and 54 M7.W.3 markers on the trunk's double-width wires in the old route. The 160 nm rule

@@ -569,3 +569,13 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - 0
      - not read
      - ldpc_decoder/closure.rst
+   * - ECO route 4
+     - ldpc_partition
+     - ECO on run p13 with kept wires; routed clean in one attempt (52.3 minutes, 21.5 GB), but clock nets routed again
+     - -1,428.8
+     - -202,514
+     - -754.7
+     - n/a
+     - 0
+     - not read
+     - ldpc_partition/route.rst

@@ -524,7 +524,11 @@ macros 7 of 7; setup reads -260.9 ps at SS on ``u_merge.mg_data[211]`` into part
 -4.5 ps at TT and met at FF; hold -109.2 ps at SS, -115.0 ps at TT and -118.3 ps at FF on the same scan
 chain steps into the ring control's snapshot; 1,454 slew violations at SS; the clock figures are run
 t10's (22 register clock pins over 60 ps at TT, port registers up to 50.9 ps from their mean at SS). The
-top's own paths dominate: the partition's new views moved setup by 7 ps.
+top's own paths dominate: the partition's new views moved setup by 7 ps. Flat timing (``make flat-timing``
+into build/sta_t10m) on the same pair reads func setup -507.0 ps at SS (``u_merge.mg_data[211]`` into
+partition 5's input register) and -30.9 ps at FF, func hold -142.8 ps at SS and -118.3 ps at FF, and shift
+hold -107.3 ps at SS and -83.1 ps at FF with shift setup met; with route 8 it read -514.1, -33.8, -143.5,
+-118.3, -102.4 and -82.7 ps.
 
 Run t11
 -------

@@ -452,3 +452,23 @@ from their placement. Repair on the routes themselves (incremental global routin
 iteration in 35 minutes and was stopped. The partition's global route stage now stops after three congestion
 iterations (``GLOBAL_ROUTE_ITERATIONS``), after two repair rounds (``ROUTE_REPAIR_ROUNDS``), and leaves the
 overflow to the detailed router; run p13 is that flow.
+
+ECO route 4 (run p13)
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage on run p13's route (build folder p13, 6 threads, flow of commit ``abd2345``) repaired on the
+extracted wires with 2,380 cells added and 934 resized (+2.8 ps and +10.0 ps on its estimate). It cleared the
+wires of 36,406 nets (the changed nets, the nets of the 10,283 cells beside the changed ones and every scan
+net) and kept those of 84,716. Its global route of the changed nets took about 6 minutes at three congestion
+iterations (an hour at fifteen on route 8). The detailed route converged in one attempt: 73,719, 6,803, then
+down to 0 violations in 52.3 minutes at 21.5 GB, with no DRT-1231 stop. Extracted, it reads setup -1,428.8
+ps and hold -754.7 ps in the flow's final report, against -65.4 ps and -15.8 ps for the same route without
+the ECO.
+
+The cause is in the clock tree's nets, which the stage routed again among the neighbours' nets: the clock
+nets' extracted capacitance rose from 11.74 pF to 13.39 pF, 55 clock nets grew over 1.5 times, and the clock
+gates' output nets most (``clknet_gate_gate36_t3_0`` 14.3 fF to 116.0 fF, the SRAM clock net
+``clknet_gate_sram_u_posterior_2_u_macro_t2_0`` 22.7 fF to 116.1 fF). The launch clock of the worst path
+arrives at 808.3 ps where it stays near 400 ps without the ECO. The partition's sign-off therefore stays on
+the route without the ECO (sign-off run 8). This is the fourth ECO route that has missed; the next one keeps
+every clock net's wires and routes none of them again.

@@ -160,7 +160,8 @@ The worst setup path runs from ``u_writes.g_read_select[5].select[1]`` into the 
 posterior SRAM; the worst hold paths are scan chain steps within the write buffer
 (``u_writes.entry_data[1439]`` into ``entry_data[290]``). Cells: 117,751 placed, 100,445 logic cells by the
 size check. The ECO stage on the same route (2,380 cells added and 934 resized, +2.8 ps and +10.0 ps on its
-estimate) was still in its detailed route when this was written. ``make clock-insertion LEVEL=partition``
+estimate) routed without a violation but extracted at -1,428.8 ps of setup, since it routed clock nets again
+(routing record, *ECO route 4*). ``make clock-insertion LEVEL=partition``
 on this route (build/sta_p13) reads every sink 244.9 to 372.3 ps from the pin at SS (skew 127.4 ps, against
 199.1 ps on route 8) and 167.6 to 276.9 ps at FF (109.3 ps), with the SRAMs leading their launch flops by up
 to 72.1 ps, against 290 ps, 50 ps and 25 ps. Not run on this route: the views' comparison with flat timing.

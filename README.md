@@ -37,7 +37,8 @@ The design is **not signed off**. The last whole sign-off runs, recorded in runs
 
 The top's latest checks are `signoff run --only` on run t10's route (filled, without the ECO) with the
 partition views of run p13 (build t10m, runs/ldpc_decoder/closure.rst): lvs and macros pass; setup reads
--260.9 ps at SS, hold -118.3 ps at FF.
+-260.9 ps at SS, hold -118.3 ps at FF. Flat timing on the same pair reads func setup -507.0 ps at SS, on
+run t10's merged `mg_data` register into partition 5 (build/sta_t10m).
 
 Recent changes and what they gave:
 
@@ -49,7 +50,9 @@ Recent changes and what they gave:
   overflow to the detailed router. Run p13 routed in detail without a violation in 45.8 minutes at 23.5 GB
   (no swap needed), and sign-off run 8 reads setup -65.4 ps and hold -15.8 ps where run 7 read -497.5 ps and
   -63.6 ps; the port registers' skew passes (47.9 ps at SS). Its ECO (2,380 cells added, 934 resized, +2.8
-  ps and +10.0 ps on the estimate) was still in its detailed route at this commit.
+  ps and +10.0 ps on the estimate) routed without a violation in 52.3 minutes but extracted at -1,428.8 ps
+  and -754.7 ps: it had routed clock nets again, and the clock gates' nets grew up to eight times (ECO
+  route 4, the fourth ECO route that missed, review L10).
 - **Top GDS merge (review L17).** The stock merge joined the top's via cells with the partition's via cells
   of the same name, so that the partition was not drawn as in its own GDS and sign-off's LVS traced nothing
   on run t10. `scripts/top_gds.py` renames the top's via cells first; LVS now passes every item on run t10's
@@ -119,9 +122,9 @@ the top's G1, scan and drop figures from run t9 (flow of commit `fcfc18b`); its 
 Open items, each also in signoff/pending:
 
 - Partition timing: sign-off run 8 reads setup -65.4 ps at SS (30 endpoints), hold -15.8 ps at FF (71
-  endpoints) and 392 slew violations without an ECO. Its ECO stage (+2.8 ps and +10.0 ps on the estimate)
-  was still routing at this commit; its first detailed-route iteration left 73,719 violations, against
-  47,255 for the whole block's first route.
+  endpoints) and 392 slew violations without an ECO. Its ECO (+2.8 ps and +10.0 ps on the estimate) routed
+  clean but routed clock nets again and extracted at -1,428.8 ps; the next ECO keeps every clock net's
+  wires.
 - Partition clocks: 148 register clock pins over 60 ps of slew at TT (worst 72.8 ps).
 - The top's route with one `mg_data` copy per column (run t11): its global route left 3,348 overflows in
   the spine, and repair on those routes stalled. The spine's congestion needs a fix before the top is
