@@ -301,7 +301,9 @@ cause and judged at placement or global route before the next detailed route.
        a fourth ECO route with the same rules converged without a stop (0 violations after 52.3 minutes)
        but extracted at -1,428.8 ps of setup and -754.7 ps of hold: the clock nets among the neighbours'
        nets were routed again and grew (the clock gates' output nets up to eight times), so the launch
-       clocks came 400 ps late. Open: the next ECO keeps every clock net's wires.
+       clocks came 400 ps late. The stage now keeps the neighbours' clock nets (491 on the same repair, not
+       routed yet), but still routes again the 1,042 clock nets of cells that the ECO's clock balance resized
+       or moved. Open.
      - the partition's ECO routes 1 to 4
    * - L11
      - At the top, the pin buffer of each south output took the port onto a new net and left the port's name

@@ -195,14 +195,27 @@ foreach inst $changed_cells {
     }
   }
 }
+# A neighbour's clock net keeps its wires: routed again among the other nets on
+# ECO route 4, the clock gates' output nets grew up to eight times and the
+# launch clocks came 400 ps late. A clock net is routed again only where its own
+# pins changed.
+set kept_clock_nets [dict create]
 foreach other [dict values $neighbours] {
   foreach iterm [$other getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed_nets [$net getName] 1
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
     }
+    if {[$net getSigType] eq "CLOCK"} {
+      if {![dict exists $changed_nets [$net getName]]} {
+        dict set kept_clock_nets [$net getName] 1
+      }
+      continue
+    }
+    dict set changed_nets [$net getName] 1
   }
 }
+puts "eco: [dict size $kept_clock_nets] clock nets of neighbours keep their wires"
 
 # Add the scan input and scan enable nets
 # After the neighbours' nets, the route stopped on a scan input of a flop away
@@ -224,7 +237,10 @@ foreach name [dict keys $changed_nets] {
     incr cleared
   }
 }
-puts "eco: [llength $changed_cells] cells added, resized or moved, [dict size $neighbours] beside them; [dict size $changed_nets] nets to route again, wires of $cleared cleared"
+set clock_nets [llength [lmap name [dict keys $changed_nets] {
+  expr {[[$block findNet $name] getSigType] eq "CLOCK" ? $name : [continue]}
+}]]
+puts "eco: [llength $changed_cells] cells added, resized or moved, [dict size $neighbours] beside them; [dict size $changed_nets] nets to route again ($clock_nets clock nets), wires of $cleared cleared"
 
 set congestion [file join $::env(REPORTS_DIR) 5_2_eco_congestion.rpt]
 set route_options [list -end_incremental -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \

@@ -470,5 +470,11 @@ nets' extracted capacitance rose from 11.74 pF to 13.39 pF, 55 clock nets grew o
 gates' output nets most (``clknet_gate_gate36_t3_0`` 14.3 fF to 116.0 fF, the SRAM clock net
 ``clknet_gate_sram_u_posterior_2_u_macro_t2_0`` 22.7 fF to 116.1 fF). The launch clock of the worst path
 arrives at 808.3 ps where it stays near 400 ps without the ECO. The partition's sign-off therefore stays on
-the route without the ECO (sign-off run 8). This is the fourth ECO route that has missed; the next one keeps
-every clock net's wires and routes none of them again.
+the route without the ECO (sign-off run 8). This is the fourth ECO route that has missed.
+
+The stage now keeps the wires of a neighbour's clock net unless the net's own pins changed. Run again on the
+same route and repair up to its global route (build folder p13b, stopped there), it kept 491 such clock nets,
+but still cleared 1,042 clock nets of the 1,957, those of cells that the ECO itself resized or moved (the
+partition's ECO balances the clock tree, ``ECO_CLOCK_BALANCE = 1``). That version has not been routed. The
+next attempt also keeps the tree's cells as they are (no balance in the ECO, no resized flops), so that no
+clock net is routed again.
