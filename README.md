@@ -52,7 +52,8 @@ Recent changes and what they gave:
   -63.6 ps; the port registers' skew passes (47.9 ps at SS). Its ECO (2,380 cells added, 934 resized, +2.8
   ps and +10.0 ps on the estimate) routed without a violation in 52.3 minutes but extracted at -1,428.8 ps
   and -754.7 ps: it had routed clock nets again, and the clock gates' nets grew up to eight times (ECO
-  route 4, the fourth ECO route that missed, review L10).
+  route 4, the fourth ECO route that missed, review L10). The stage now keeps the wires of the neighbours'
+  clock nets; that version has not been routed yet.
 - **Top GDS merge (review L17).** The stock merge joined the top's via cells with the partition's via cells
   of the same name, so that the partition was not drawn as in its own GDS and sign-off's LVS traced nothing
   on run t10. `scripts/top_gds.py` renames the top's via cells first; LVS now passes every item on run t10's
