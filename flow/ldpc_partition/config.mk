@@ -70,9 +70,11 @@ SCAN_HOLD_BUFFER = HB4xp67_ASAP7_75t_R
 SCAN_HOLD_STEP_PS = 30
 HOLD_MAX_BUFFER_PERCENT = 30
 
-# ECO on the routed database (flow/lib/eco_cells.tcl): balance the tree on
-# its extracted wires and allow SLVT for routed paths
-ECO_CLOCK_BALANCE = 1
+# ECO on the routed database (flow/lib/eco_cells.tcl): no balance, the clock
+# tree's cells held, and SLVT allowed for routed paths. With the balance, ECO
+# route 4 resized and moved tree cells, routed 1,042 clock nets again among the
+# signal nets and extracted at -1428.8 ps (review L10).
+ECO_CLOCK_BALANCE = 0
 ECO_ALLOW_SLVT = 1
 # Detailed-route attempts of the ECO route, each after clearing the nets whose pins had no access point
 ECO_ROUTE_ATTEMPTS = 6

@@ -2,7 +2,8 @@
 # The routed wires are slower than the estimates that the earlier stages
 # repaired against: long nets detour, and clock leaves in crowded streets
 # arrive late. This stage times the extracted wires, balances the clock tree
-# again where the block has a balance (ECO_CLOCK_BALANCE), repairs slew, setup
+# again where the block has a balance (ECO_CLOCK_BALANCE; without it the tree's
+# cells are held), repairs slew, setup
 # and hold, places only the new and resized cells, and routes the changed nets
 # globally; eco_route.tcl then routes them in detail. The extraction ran in a session of its own
 # (extract.tcl), since extraction drops the router's patches from the database
@@ -69,10 +70,32 @@ proc retime_tree {} {
   sta::worst_slack_cmd max
 }
 global_route -start_incremental
+# Without a balance, no cell of the clock tree changes: every cell that drives a
+# clock net (buffers and clock gates) is held through repair, so that the tree's
+# nets keep their wires. Routed again among the signal nets on ECO route 4,
+# after the balance had resized and moved tree cells, the clock gates' nets grew
+# up to eight times. The sinks stay free, since a held cell takes no buffer at
+# its inputs (an SRAM's write data needs hold buffers); the leaf nets of sinks
+# that repair resizes are routed again.
+set held_clock_cells {}
 if {$::env(ECO_CLOCK_BALANCE)} {
   source [block_file clock_balance.tcl]
   eco_clock_balance
   report_latency 5_2_eco_after_balance
+} else {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_clock_cells $inst
+      }
+    }
+  }
+  puts "eco: [llength $held_clock_cells] clock tree cells held through repair"
 }
 allow_slvt
 repair_design
@@ -83,6 +106,9 @@ pad_scan_inputs $::env(HOLD_MARGIN_PS) $::env(SCAN_HOLD_BUFFER) $::env(SCAN_HOLD
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 report_slack 5_2_eco_estimate 50
 report_hold 5_2_eco_estimate 50
+foreach inst $held_clock_cells {
+  $inst setDoNotTouch 0
+}
 
 # Legalize the new and resized cells alone
 # Unchanged cells are locked around the placer, and placed again after it. A
