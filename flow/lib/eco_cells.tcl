@@ -29,6 +29,11 @@ proc read_spef_corners {spef} {
 }
 
 # Time the routed wires
+# Nets that the repair adds or changes have no extracted wires, so they are
+# estimated from their placement: without the estimate they were timed with no
+# wire at all (EST-0027), and ECO route 5 came back at -466.5 ps behind a
+# repair buffer that drove 76.8 fF of new wire at 471.7 ps of slew.
+estimate_parasitics -placement
 read_spef_corners [file join $::env(RESULTS_DIR) 5_2_extract.spef]
 report_slack 5_2_eco_before 50
 report_hold 5_2_eco_before 50
@@ -65,7 +70,8 @@ set pins_before [net_pins $block]
 # Scan inputs are padded with delay cells first, since repair_timing weighs the
 # launching flop's functional setup slack and leaves short shift paths
 # unrepaired where that is tight. New nets have no extracted wires until the
-# route, and their cells stand beside their loads.
+# route, and their cells stand beside their loads; their nets are timed on the
+# placement estimate.
 proc retime_tree {} {
   sta::worst_slack_cmd max
 }
