@@ -579,3 +579,33 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - 0
      - not read
      - ldpc_partition/route.rst
+   * - ECO route 5
+     - ldpc_partition
+     - ECO on run p13 without the clock balance, clock tree cells held (run p14); routed clean in 33.6 minutes, no clock net routed again, but repair had timed its new nets with no wire
+     - -466.5
+     - -9,046
+     - +7.3
+     - n/a
+     - 0
+     - not read
+     - ldpc_partition/route.rst
+   * - ECO route 6
+     - ldpc_partition
+     - the same with the new nets estimated from their placement (run p15); routed clean in 36.4 minutes; eight endpoints behind one long changed net
+     - -214.6
+     - -1,704
+     - +7.6
+     - n/a
+     - 0
+     - not read
+     - ldpc_partition/route.rst
+   * - global route t12
+     - ldpc_decoder
+     - routability-driven placement; stopped after slew repair on the routes' SPEF: 5,733 overflows in the spine's middle after 15 iterations
+     - -188.0 (before repair)
+     - -20,529
+     - -294.3
+     - 5,733
+     - not routed
+     - not read
+     - ldpc_decoder/closure.rst

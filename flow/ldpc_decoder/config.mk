@@ -47,6 +47,13 @@ PLACE_DENSITY = 0.55
 # drive for the first global placement, then pulled toward their fan-in. Left to the placer, the merge bus's
 # registers stood up to 518 um from the pins of partitions 2 and 5 (run t10).
 PLACED_BUSES = ld mg core
+# Buses whose fixed registers are then pulled toward their fan-in, within BUS_REGISTER_REACH_UM of their pins.
+# The merge bus's copies stay beside their pins: pulled toward the merge unit (129 um on average, up to 149 um
+# on run t12), their outputs ran back to their pins across the middle of the spine, so that 551 nets from
+# mg_data registers crossed the cut at x = 420 um (5 on run t10, whose one register drove every column), where
+# the spine's 101.5 um offer about 4,100 horizontal tracks. Beside the pins, each bit crosses a cut once, on
+# the merge unit's net to the copies.
+PULLED_BUSES = ld core
 # Farthest a fixed bus register may stand from any partition pin that it drives (um, Manhattan, as the bus
 # reach report measures it). The partition's port budget of 350 ps assumes its launching register within
 # about 250 um, which takes 60 ps of clock to output and 150 ps of wire with one repeater at the slow corner.

@@ -24,8 +24,9 @@ place_pins -hor_layers [dict get $pin_layers west] -ver_layers [dict get $pin_la
 # The fan-in is read from the placement above, which skips the pins, so the LLR FIFOs stand where the bus
 # registers alone pull them. Read after another placement with the pins, it held the registers nearer the west
 # edge, and setup after repair was worse.
-if {[llength $bus_registers]} {
-  pull_bus_registers $::env(PLACED_BUSES) $::env(BUS_REGISTER_REACH_UM) 3_1_global_place
+# Only the buses in PULLED_BUSES move; the others stay beside their pins (config.mk).
+if {[llength $bus_registers] && [llength $::env(PULLED_BUSES)]} {
+  pull_bus_registers $::env(PULLED_BUSES) $::env(BUS_REGISTER_REACH_UM) 3_1_global_place
 }
 
 # Place

@@ -77,10 +77,20 @@ if {$trunk_nets == 0} {
 # than the placement estimate that the clock tree stage buffered for: global route 2 found a 600 um net into
 # two partitions at 4 ns of slew. Slew and capacitance are repaired first. Hold is repaired at the clock tree
 # stage only.
-estimate_parasitics -global_routing
+# The routes' parasitics are written to a SPEF and read back, with the placement estimate for the nets that
+# repair changes, and the router takes the changes incrementally. Repair that timed on the routes themselves
+# rerouted each changed net at once, and over the overflow of run t11 it stayed in its first iteration for 55
+# minutes (as repair on the partition's routes did, review L18).
+set spef [file join $::env(RESULTS_DIR) 5_1_global_route.spef]
+estimate_parasitics -global_routing -spef_file $spef
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $::env(RESULTS_DIR) 5_1_global_route_$corner.spef]
+}
 report_slack 5_1_before_repair
 report_hold 5_1_before_repair
 report_balance 5_1_before_repair $::env(PARTITION_CLOCK_LATENCY_PS) $::env(PARTITION_CLOCK_LATENCY_FAST_PS)
+global_route -start_incremental
 repair_design
 report_slack 5_1_after_design_repair
 # Setup repair on these estimates is a setting: on run t9 it had not finished an
@@ -91,7 +101,6 @@ if {$::env(GLOBAL_ROUTE_REPAIR)} {
 }
 
 # Legalize and route the changes
-global_route -start_incremental
 global_connect
 detailed_placement
 check_placement -verbose

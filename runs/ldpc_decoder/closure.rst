@@ -563,3 +563,42 @@ where the merge unit's ``message_q`` nets fan out to the three copies. Its worst
 routes then stayed in its first iteration for 55 minutes (the incremental reroute over the overflow, as on
 the partition) and the run was stopped to free memory for the partition's sign-off run 8 and its ECO. The
 spine's congestion at the merge unit needs a fix before the top is routed again.
+
+Run t12
+-------
+
+Run t12 (build folder t12, 6 threads, run t11's netlist and floorplan, run p13's partition views) places the
+top with routability-driven global placement on top of the timing-driven one, to spread the merge unit's
+cells, which run t11 had packed to 59% in 25 um bins at x 300 to 450 um. Its global route repairs on the
+routes' parasitics written to a SPEF and read back, as the partition's route repair rounds do (review L18),
+and the router takes repair's changes incrementally.
+
+The placer's own congestion estimate fell from 1.68 to 1.12 in the first inflation and 1.075 in the fifth;
+left to its default target, it was still at 1.03 after twenty iterations (2.5 minutes each) and was
+stopped, so the loop now stops at a target setting (1.08 for this run).
+
+=====================================  ==============  ==============  =================================
+Stage                                  Setup (ps)      Hold (ps)       Note
+=====================================  ==============  ==============  =================================
+global placement                       -605.9                          run t11: -701.0
+clock tree                             -41.1           -157.0          run t11: -28.8, -102.0
+global route, before repair            -188.0          -294.3          5,733 overflows after 15
+                                                                       iterations (run t11: 3,348)
+global route, after slew repair        -188.0                          repair took minutes, not stalled
+=====================================  ==============  ==============  =================================
+
+The overflow grew: M7 2,963, M6 2,169, M4 409 and M2 192, and every marker of the congestion report is
+horizontal at x 300 to 450 um, y 200 to 350 um, as on run t11. Spreading the cells did not remove it, since
+the demand is in the nets that cross the spine there, not in the cells' density. Counted on the clock
+tree databases, the nets whose pins lie on both sides of the cut at x = 420 um number 3,848 on run t11 and
+3,327 on run t10 (3,781 and 3,204 after global placement, on runs t12 and t10), against about 4,100
+horizontal tracks that the router offers across the spine's 101.5 um there (23 tracks a 0.57 um routing
+cell, after the layer adjustments). Traced back through buffers to their first driver, the crossing nets of
+run t12 include 551 driven by ``u_merge.mg_data`` registers (5 on run t10) and 412 by
+``u_merge.centre_result`` (476): the flow had pulled each column's copy of the merge bus from its pins toward
+the merge unit (129 um on average, up to 149 um), so that their outputs ran back to their pins across the
+middle of the spine, and a bit could cross the cut up to three times. The merge bus's copies
+now stay beside their pins (``PULLED_BUSES = ld core``), so that each bit crosses a cut once, on the merge
+unit's net to the copies; the routability mode is taken out again, since it made the overflow worse. The
+run was stopped after the repair, before its incremental route, and run t13 repeats it with these two
+changes.

@@ -478,3 +478,46 @@ but still cleared 1,042 clock nets of the 1,957, those of cells that the ECO its
 partition's ECO balances the clock tree, ``ECO_CLOCK_BALANCE = 1``). That version has not been routed. The
 next attempt also keeps the tree's cells as they are (no balance in the ECO, no resized flops), so that no
 clock net is routed again.
+
+ECO route 5 (run p14)
+~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage without the clock balance (``ECO_CLOCK_BALANCE = 0``, commit ``b977c99``) holds every cell
+that drives a clock net through repair (1,957 buffers and clock gates) and leaves the sinks free, since a
+held cell takes no buffer at its inputs (an SRAM's write data needs hold buffers; holding the SRAMs too
+stopped the repair with RSZ-3006). On run p13's route (build folder p14, 6 threads) it added 787 cells and
+resized 20, read +4.1 ps and +10.0 ps on its estimate, and routed no clock net again (409 clock nets of
+neighbours kept their wires). The detailed route converged in one attempt in 33.6 minutes at 23.3 GB
+peak, with 0 violations.
+
+The flow's final report on the extracted route reads hold +7.3 ps (met) and 86 slew violations (392
+without the ECO), but setup -466.5 ps (TNS -9,046 ps). The worst paths run through the ECO's own repair
+buffers: ``wire18157`` and ``wire18156`` (BUFx2) drive 76.8 fF of new wire at 471.7 ps of slew, and the
+next stage takes 683.2 ps. The stage had read the extracted SPEF without a placement estimate first, so
+repair timed every net that it added or changed with no wire at all (EST-0027, "no estimated parasitics.
+Using wire load models"), and sized its buffers for wires that the route then made. Every earlier ECO
+route had the same fault. The stage now estimates the nets from their placement before it reads the
+SPEF (commit ``36db05c``), as the route repair rounds do; on the same route and repair settings the
+estimate reads +2.5 ps and +10.0 ps with 737 cells added and 11 resized (run p15).
+
+ECO route 6 (run p15)
+~~~~~~~~~~~~~~~~~~~~~
+
+The same stage with the placement estimate (build folder p15, 6 threads, commit ``36db05c``) on run p13's
+route added 737 cells and resized 11 (+2.5 ps and +10.0 ps on its estimate, 31 slew violations left
+there), cleared the wires of 26,897 nets, kept those of 94,263 and routed no clock net again. The detailed route converged in one attempt in 36.4 minutes at 23.3 GB peak, with 0
+violations. The flow's final report reads:
+
+=================================  ============  ============  ===========
+Extracted (flow's final report)    Setup (ps)    Hold (ps)     Slew pins
+=================================  ============  ============  ===========
+run p13, no ECO (sign-off run 8)   -65.4         -15.8         392
+ECO route 5 (run p14)              -466.5        +7.3          86
+ECO route 6 (run p15)              -214.6        +7.6          43
+=================================  ============  ============  ===========
+
+Eight endpoints of the 50 reported miss by more than 100 ps (-179.1 to -214.6 ps), all behind the same
+changed net: the ECO's buffer ``wire18158`` (BUFx4f) drives 77.8 fF of routed wire, and the wire takes about
+400 ps into ``place5669``; the next worst endpoint reads -23.3 ps. Hold is met and slew is down to 43 pins.
+The one long net is a net that the ECO changed and the router then took a long way round, which the estimate
+could not see. The next step is a second ECO round on this route, on its own extraction (run p16).
