@@ -24,8 +24,12 @@ PARTITION_MACRO_LIBS := $(MACRO_LIBS)
 PARTITION_REPAIR_ROUNDS := $(if $(filter-out 0,$(ROUTE_REPAIR_ROUNDS)),$(shell seq 1 $(ROUTE_REPAIR_ROUNDS)))
 PARTITION_GLOBAL_ROUTE_INPUT := $(if $(PARTITION_REPAIR_ROUNDS),5_0_repair_$(lastword $(PARTITION_REPAIR_ROUNDS)).odb,4_cts.odb)
 
+# ECO rounds after the first, each on the last round's route and its extraction (flow/lib/eco_names.tcl)
+PARTITION_ECO_ROUNDS := $(if $(filter-out 0 1,$(ECO_ROUNDS)),$(shell seq 2 $(ECO_ROUNDS)))
+PARTITION_ECO_OUTPUT := $(if $(PARTITION_ECO_ROUNDS),5_2_eco$(lastword $(PARTITION_ECO_ROUNDS)).odb,5_2_eco.odb)
+
 PARTITION_ENV := env $(PARTITION_SETTINGS) RTL_FILES='$(PARTITION_RTL)' \
-	GLOBAL_ROUTE_INPUT='$(PARTITION_GLOBAL_ROUTE_INPUT)' \
+	GLOBAL_ROUTE_INPUT='$(PARTITION_GLOBAL_ROUTE_INPUT)' FILL_INPUT='$(PARTITION_ECO_OUTPUT)' \
 	PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS)' \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' THREADS='$(THREADS)' \
@@ -44,7 +48,7 @@ partition-place: $(PARTITION_BUILD)/3_2_detail_place.odb
 partition-cts: $(PARTITION_BUILD)/4_cts.odb
 partition-global-route: $(PARTITION_BUILD)/5_1_global_route.odb
 partition-route: $(PARTITION_BUILD)/5_2_route.odb
-partition-eco: $(PARTITION_BUILD)/5_2_eco.odb
+partition-eco: $(PARTITION_BUILD)/$(PARTITION_ECO_OUTPUT)
 partition-fill: $(PARTITION_BUILD)/5_3_fill.odb
 partition-final: $(PARTITION_BUILD)/6_final.odb
 partition-gds: $(PARTITION_BUILD)/6_final.gds
@@ -114,11 +118,34 @@ $(eval $(call partition_stage,route,5_1_global_route.odb,5_2_route.odb,flow/lib/
 # Extraction of the routed wires, then slew, setup, hold and clock repair with new cells
 $(eval $(call partition_stage,extract,5_2_route.odb,5_2_extract.spef,flow/lib/extract.tcl))
 $(eval $(call partition_stage,eco,5_2_extract.spef,5_2_eco_placed.odb,flow/lib/eco_cells.tcl,$(PARTITION_BUILD)/5_2_route.odb \
-	$(PARTITION_BLOCK_DIR)/clock_balance.tcl flow/lib/scan_hold.tcl flow/lib/routing.tcl))
-$(eval $(call partition_stage,eco_route,5_2_eco_placed.odb,5_2_eco.odb,flow/lib/eco_route.tcl))
+	$(PARTITION_BLOCK_DIR)/clock_balance.tcl flow/lib/scan_hold.tcl flow/lib/routing.tcl flow/lib/eco_names.tcl))
+$(eval $(call partition_stage,eco_route,5_2_eco_placed.odb,5_2_eco.odb,flow/lib/eco_route.tcl,flow/lib/eco_names.tcl))
+
+# Later ECO rounds, each on the database and SPEF that the round before wrote
+# $(call partition_eco_round,ROUND,PREVIOUS STAGE NAME)
+define partition_eco_round
+$(PARTITION_BUILD)/eco$1.stamp: FORCE $(PARTITION_BUILD)/$2.odb | $(FAST_LIBS)
+	$$(call stamp,$$@,$(PARTITION_BUILD)/$2.odb $(PARTITION_BUILD)/$2.spef flow/lib/eco_cells.tcl $(PARTITION_ECO_INPUTS),$$(call \
+		partition_settings,flow/lib/eco_cells.tcl $(PARTITION_ECO_INPUTS)))
+
+$(PARTITION_BUILD)/5_2_eco$1_placed.odb: $(PARTITION_BUILD)/eco$1.stamp
+	mkdir -p $(PARTITION_BUILD)/reports $(PARTITION_BUILD)/logs && $$(PARTITION_ENV) ECO_ROUND=$1 \
+		$$(OPENROAD_RUN) flow/lib/eco_cells.tcl 2>&1 | tee $(PARTITION_BUILD)/logs/5_2_eco$1_placed.log
+
+$(PARTITION_BUILD)/eco_route$1.stamp: FORCE $(PARTITION_BUILD)/5_2_eco$1_placed.odb | $(FAST_LIBS)
+	$$(call stamp,$$@,$(PARTITION_BUILD)/5_2_eco$1_placed.odb flow/lib/eco_route.tcl $(PARTITION_ECO_INPUTS),$$(call \
+		partition_settings,flow/lib/eco_route.tcl $(PARTITION_ECO_INPUTS)))
+
+$(PARTITION_BUILD)/5_2_eco$1.odb: $(PARTITION_BUILD)/eco_route$1.stamp
+	mkdir -p $(PARTITION_BUILD)/reports $(PARTITION_BUILD)/logs && $$(PARTITION_ENV) ECO_ROUND=$1 \
+		$$(OPENROAD_RUN) flow/lib/eco_route.tcl 2>&1 | tee $(PARTITION_BUILD)/logs/5_2_eco$1.log
+endef
+PARTITION_ECO_INPUTS = $(PARTITION_BLOCK_DIR)/clock_balance.tcl flow/lib/scan_hold.tcl flow/lib/routing.tcl flow/lib/eco_names.tcl \
+	$(PARTITION_SDC) flow/lib/setup.tcl flow/lib/checks.tcl $(PARTITION_BLOCK_DIR)/setup.tcl
+$(foreach round,$(PARTITION_ECO_ROUNDS),$(eval $(call partition_eco_round,$(round),$(if $(filter 2,$(round)),5_2_eco,5_2_eco$(shell expr $(round) - 1)))))
 
 # Filler and decap cells, and the placement, antenna and supply checks
-$(eval $(call partition_stage,fill,5_2_eco.odb,5_3_fill.odb,flow/lib/fill.tcl))
+$(eval $(call partition_stage,fill,$(PARTITION_ECO_OUTPUT),5_3_fill.odb,flow/lib/fill.tcl))
 
 # Netlist, DEF, extraction and timing
 $(eval $(call partition_stage,final,5_3_fill.odb,6_final.odb,flow/lib/final.tcl))

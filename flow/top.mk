@@ -151,8 +151,8 @@ $(eval $(call top_stage,route,5_1_global_route.odb,5_2_route.odb,flow/lib/detail
 
 # Slew, setup and hold repair on the routed database, with the changed nets routed again
 $(eval $(call top_stage,extract,5_2_route.odb,5_2_extract.spef,flow/lib/extract.tcl))
-$(eval $(call top_stage,eco,5_2_extract.spef,5_2_eco_placed.odb,flow/lib/eco_cells.tcl,$(TOP_BUILD)/5_2_route.odb flow/lib/scan_hold.tcl flow/lib/routing.tcl))
-$(eval $(call top_stage,eco_route,5_2_eco_placed.odb,5_2_eco.odb,flow/lib/eco_route.tcl))
+$(eval $(call top_stage,eco,5_2_extract.spef,5_2_eco_placed.odb,flow/lib/eco_cells.tcl,$(TOP_BUILD)/5_2_route.odb flow/lib/scan_hold.tcl flow/lib/routing.tcl flow/lib/eco_names.tcl))
+$(eval $(call top_stage,eco_route,5_2_eco_placed.odb,5_2_eco.odb,flow/lib/eco_route.tcl,flow/lib/eco_names.tcl))
 
 # Filler and decap cells, and the placement, antenna and supply checks
 $(eval $(call top_stage,fill,5_2_eco.odb,5_3_fill.odb,flow/lib/fill.tcl))

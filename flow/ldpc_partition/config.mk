@@ -78,6 +78,10 @@ ECO_CLOCK_BALANCE = 0
 ECO_ALLOW_SLVT = 1
 # Detailed-route attempts of the ECO route, each after clearing the nets whose pins had no access point
 ECO_ROUTE_ATTEMPTS = 6
+# ECO rounds: the first on the detailed route, the second on the first's route and extraction (the fill
+# stage reads the last round's database). On run p13's route the first round read -214.6 ps extracted and
+# the second -135.4 ps, with hold met after both (ECO routes 6 and 7).
+ECO_ROUNDS = 2
 
 # Routing
 # Global routing stops after three congestion iterations. Its extra iterations
@@ -100,7 +104,5 @@ ROUTE_REPAIR_ITERATIONS = 3
 # M2 and M3 carry the rotators' dense local wiring, so they keep more spare tracks.
 ROUTING_LAYER_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.15 M5 0.15 M6 0.15
 DETAILED_ROUTE_ITERATIONS = 64
-# Fill follows the ECO stage's threshold-voltage swaps
-FILL_INPUT = 5_2_eco.odb
 # One set a threshold voltage: the filler placer matches each row gap to its neighbours' implant
 FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL

@@ -14,12 +14,18 @@ source flow/lib/scan_hold.tcl
 source flow/lib/routing.tcl
 source [block_file setup.tcl]
 
+# Each ECO round repairs the last route: the first the detailed route on its
+# extraction (5_2_route.odb, 5_2_extract.spef), a later one the round before on
+# the extraction that its ECO route wrote (5_2_eco.odb and 5_2_eco.spef for the
+# second round, which writes 5_2_eco2_placed.odb).
+source flow/lib/eco_names.tcl
+lassign [eco_names] eco input_db input_spef
 set ::clock_tree_built 1
-load_stage 5_2_route.odb both
+load_stage $input_db both
 prepare_routing
 set block [ord::get_db_block]
 if {![grt::have_routes]} {
-  error "eco: 5_2_route.odb holds no global routes"
+  error "eco: $input_db holds no global routes"
 }
 
 # read_spef_corners: reads a SPEF at both corners
@@ -34,10 +40,10 @@ proc read_spef_corners {spef} {
 # wire at all (EST-0027), and ECO route 5 came back at -466.5 ps behind a
 # repair buffer that drove 76.8 fF of new wire at 471.7 ps of slew.
 estimate_parasitics -placement
-read_spef_corners [file join $::env(RESULTS_DIR) 5_2_extract.spef]
-report_slack 5_2_eco_before 50
-report_hold 5_2_eco_before 50
-report_electrical 5_2_eco_before
+read_spef_corners [file join $::env(RESULTS_DIR) $input_spef]
+report_slack ${eco}_before 50
+report_hold ${eco}_before 50
+report_electrical ${eco}_before
 
 # Note every cell's master and place
 set cells_before [dict create]
@@ -87,7 +93,7 @@ set held_clock_cells {}
 if {$::env(ECO_CLOCK_BALANCE)} {
   source [block_file clock_balance.tcl]
   eco_clock_balance
-  report_latency 5_2_eco_after_balance
+  report_latency ${eco}_after_balance
 } else {
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -105,13 +111,13 @@ if {$::env(ECO_CLOCK_BALANCE)} {
 }
 allow_slvt
 repair_design
-report_electrical 5_2_eco_after_design_repair
+report_electrical ${eco}_after_design_repair
 repair_timing -setup -repair_tns 100
-report_slack 5_2_eco_after_setup_repair
+report_slack ${eco}_after_setup_repair
 pad_scan_inputs $::env(HOLD_MARGIN_PS) $::env(SCAN_HOLD_BUFFER) $::env(SCAN_HOLD_STEP_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
-report_slack 5_2_eco_estimate 50
-report_hold 5_2_eco_estimate 50
+report_slack ${eco}_estimate 50
+report_hold ${eco}_estimate 50
 foreach inst $held_clock_cells {
   $inst setDoNotTouch 0
 }
@@ -274,15 +280,15 @@ set clock_nets [llength [lmap name [dict keys $changed_nets] {
 }]]
 puts "eco: [llength $changed_cells] cells added, resized or moved, [dict size $neighbours] beside them; [dict size $changed_nets] nets to route again ($clock_nets clock nets), wires of $cleared cleared"
 
-set congestion [file join $::env(REPORTS_DIR) 5_2_eco_congestion.rpt]
+set congestion [file join $::env(REPORTS_DIR) ${eco}_congestion.rpt]
 set route_options [list -end_incremental -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) \
   -congestion_report_file $congestion]
 if {$::env(GLOBAL_ROUTE_ALLOW_CONGESTION)} {
   lappend route_options -allow_congestion
 }
 if {[catch {global_route {*}$route_options} message]} {
-  save_stage 5_2_eco_failed.odb
+  save_stage ${eco}_failed.odb
   error "eco: global route of the changed nets: $message, see $congestion"
 }
 puts "eco: changed nets routed globally"
-save_stage 5_2_eco_placed.odb
+save_stage ${eco}_placed.odb

@@ -9,8 +9,10 @@ source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source [block_file setup.tcl]
 
+source flow/lib/eco_names.tcl
+set eco [lindex [eco_names] 0]
 set ::clock_tree_built 1
-load_stage 5_2_eco_placed.odb both
+load_stage ${eco}_placed.odb both
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -41,10 +43,10 @@ if {[llength $unguided]} {
 puts "eco_route: every net to route has guides, $kept keep their wires"
 
 # Route in detail, clearing the wires of a net whose pin has no access point
-set log [file join $::env(LOGS_DIR) 5_2_eco_detailed_route.log]
+set log [file join $::env(LOGS_DIR) ${eco}_detailed_route.log]
 set routed 0
 for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
-  set route [list detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_2_eco_drc.rpt] \
+  set route [list detailed_route -output_drc [file join $::env(REPORTS_DIR) ${eco}_drc.rpt] \
     -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1]
   set failed [catch {tee -file $log $route} message]
   if {!$failed} {
@@ -77,18 +79,18 @@ set violations [detailed_route_num_drvs]
 puts "eco_route: $violations routing violations left after $attempt attempts"
 
 # Save before extraction, which drops the router's patches
-save_stage 5_2_eco.odb
+save_stage ${eco}.odb
 if {$violations > 0} {
-  puts "eco_route: WARNING $violations routing violations remain, see 5_2_eco_drc.rpt"
+  puts "eco_route: WARNING $violations routing violations remain, see ${eco}_drc.rpt"
 }
 
 # Report with the routed wires
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef [file join $::env(RESULTS_DIR) 5_2_eco.spef]
+set spef [file join $::env(RESULTS_DIR) ${eco}.spef]
 write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
-report_slack 5_2_eco 50
-report_hold 5_2_eco 50
-report_latency 5_2_eco
+report_slack $eco 50
+report_hold $eco 50
+report_latency $eco
