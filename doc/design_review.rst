@@ -301,10 +301,16 @@ cause and judged at placement or global route before the next detailed route.
        a fourth ECO route with the same rules converged without a stop (0 violations after 52.3 minutes)
        but extracted at -1,428.8 ps of setup and -754.7 ps of hold: the clock nets among the neighbours'
        nets were routed again and grew (the clock gates' output nets up to eight times), so the launch
-       clocks came 400 ps late. The stage now keeps the neighbours' clock nets (491 on the same repair, not
-       routed yet), but still routes again the 1,042 clock nets of cells that the ECO's clock balance resized
-       or moved. Open.
-     - the partition's ECO routes 1 to 4
+       clocks came 400 ps late. The stage now keeps the neighbours' clock nets, and without the clock balance
+       it holds every cell that drives a clock net, so that no clock net is routed again (ECO route 5: 787
+       cells added, routed clean in 33.6 minutes). That route read -466.5 ps, behind the ECO's own buffers:
+       the stage had never estimated the nets that it adds or changes, so repair timed them with no wire.
+       With the placement estimate (ECO route 6) it reads -214.6 ps, hold met and 43 slew pins against
+       -65.4 ps, -15.8 ps and 392 without the ECO; its eight worst endpoints sit behind one changed net that
+       the router took a long way round (77.8 fF). A second ECO round on that route's own extraction
+       (ECO route 7) reads -135.4 ps with hold met; its eight worst endpoints sit behind the same two nets,
+       which repair does not buffer since their placement is short. Open.
+     - the partition's ECO routes 1 to 7; sign-off run 9
    * - L11
      - At the top, the pin buffer of each south output took the port onto a new net and left the port's name
        on the old one, so the written netlist tied the buffer's input to its own output (33 loops). The

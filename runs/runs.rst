@@ -609,3 +609,13 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - not routed
      - not read
      - ldpc_decoder/closure.rst
+   * - ECO route 7
+     - ldpc_partition
+     - second ECO round on ECO route 6 (run p16); 50 cells added, routed clean in 25.7 minutes; sign-off run 9
+     - -135.4
+     - -920
+     - +7.0
+     - n/a
+     - 0
+     - not read
+     - ldpc_partition/route.rst

@@ -108,6 +108,9 @@ ECO_CLOCK_BALANCE = 0
 ECO_ALLOW_SLVT = 0
 # Detailed-route attempts of the ECO route, each after clearing the nets whose pins had no access point
 ECO_ROUTE_ATTEMPTS = 6
+# The ECO splits no net (flow/lib/eco_cells.tcl)
+ECO_SPLIT_FROM_ROUND = 0
+ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_L
 # Global routing, and the ECO's global route, stop after 15 congestion iterations with any overflow left to
 # the detailed router. Run t10 routed without overflow after 11; run t11, with three copies of the merge bus
 # and their fan-in across the spine, had not after 21 iterations and 56 minutes, each iteration slower.

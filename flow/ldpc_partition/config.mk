@@ -78,6 +78,10 @@ ECO_CLOCK_BALANCE = 0
 ECO_ALLOW_SLVT = 1
 # Detailed-route attempts of the ECO route, each after clearing the nets whose pins had no access point
 ECO_ROUTE_ATTEMPTS = 6
+# From this ECO round on, each one-load net whose load misses the slew limit on the extracted wires gets a
+# buffer half way between its pins (flow/lib/eco_cells.tcl); 0 for none
+ECO_SPLIT_FROM_ROUND = 3
+ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_L
 # ECO rounds: the first on the detailed route, the second on the first's route and extraction (the fill
 # stage reads the last round's database). On run p13's route the first round read -214.6 ps extracted and
 # the second -135.4 ps, with hold met after both (ECO routes 6 and 7).

@@ -110,6 +110,62 @@ if {$::env(ECO_CLOCK_BALANCE)} {
   puts "eco: [llength $held_clock_cells] clock tree cells held through repair"
 }
 allow_slvt
+
+# split_slow_nets: puts a buffer half way along each one-load signal net whose load pin misses the slew
+# limit on the extracted wires, and returns how many it split
+# Repair buffers a net by its placement, so a net whose routed wire is slow for the distance between its
+# pins keeps its slew: after ECO route 7 the partition's worst setup paths ran through two such nets, one of
+# them 61 um between its pins on 125 um of wire and 0.87 ns of slew at SS.
+proc split_slow_nets {buffer} {
+  set file [file join $::env(REPORTS_DIR) [lindex [eco_names] 0]_slow_nets.rpt]
+  tee -quiet -file $file {report_check_types -max_slew -violators}
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set split 0
+  set nets [dict create]
+  foreach line $lines {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] != 1} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pins]
+    if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 ||
+        [llength [$net getBTerms]] != 0 || [dict exists $nets [$net getName]]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set a [$driver getBBox]
+    set b [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$a xMin] + [$a xMax] + [$b xMin] + [$b xMax]) / 4}]]
+    set y [ord::dbu_to_microns [expr {([$a yMin] + [$a yMax] + [$b yMin] + [$b yMax]) / 4}]]
+    dict set nets [$net getName] 1
+    # The buffer and its net are named here: without names the command crashed in the name uniquifier
+    incr split
+    insert_buffer -buffer_cell $buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -location [list $x $y] \
+      -buffer_name split_[lindex [eco_names] 0]_$split -net_name split_net_[lindex [eco_names] 0]_$split
+  }
+  return $split
+}
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$::env(ECO_SPLIT_FROM_ROUND) > 0 && $round >= $::env(ECO_SPLIT_FROM_ROUND)} {
+  puts "eco: [split_slow_nets $::env(ECO_SPLIT_BUFFER)] slow one-load nets split by a buffer half way"
+}
 repair_design
 report_electrical ${eco}_after_design_repair
 repair_timing -setup -repair_tns 100

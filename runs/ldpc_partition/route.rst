@@ -521,3 +521,28 @@ changed net: the ECO's buffer ``wire18158`` (BUFx4f) drives 77.8 fF of routed wi
 400 ps into ``place5669``; the next worst endpoint reads -23.3 ps. Hold is met and slew is down to 43 pins.
 The one long net is a net that the ECO changed and the router then took a long way round, which the estimate
 could not see. The next step is a second ECO round on this route, on its own extraction (run p16).
+
+ECO route 7 (run p16, the second ECO round)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second round (build folder p16, 6 threads) repairs ECO route 6's database on that route's extraction.
+It ran with the stage scripts of commit ``36db05c`` on a SPEF written by a session of its own, which
+matches the SPEF that ECO route 6 wrote byte for byte after the header; the flow now names the rounds'
+databases itself (``ECO_ROUNDS = 2``, flow/lib/eco_names.tcl, commit ``e4770c1``). The round added 50 cells
+and resized 5 (threshold-voltage swaps), read +0.2 ps and +10.0 ps on its estimate, routed no clock net
+again and cleared 24,779 nets, nearly all of them scan nets, which the stage always routes again. The
+detailed route converged in one attempt in 25.7 minutes at 23.4 GB peak, with 0 violations.
+
+=================================  ============  ============  ===========
+Extracted (flow's final report)    Setup (ps)    Hold (ps)     Slew pins
+=================================  ============  ============  ===========
+ECO route 6 (run p15, round 1)     -214.6        +7.6          43
+ECO route 7 (run p16, round 2)     -135.4        +7.0          42
+=================================  ============  ============  ===========
+
+Eight endpoints miss by 65.9 to 135.4 ps and the rest by at most 17.2 ps. The worst run through
+``place5669``, whose input net ``net18151`` from the ECO's buffer ``wire18158`` joins two cells 61 um apart
+(Manhattan) with 125 um of wire, most of it on M5 and M6, and takes about 400 ps with the slew it leaves
+(0.87 ns at ``place5669/A`` in sign-off on ECO route 6). Repair does not buffer it, since its placement is short, and the
+router takes the same way round each time the net is routed again. That net, and a second one into
+``place5640``, carry the partition's setup and slew misses after the ECO.
