@@ -82,10 +82,11 @@ ECO_ROUTE_ATTEMPTS = 6
 # buffer half way between its pins (flow/lib/eco_cells.tcl); 0 for none
 ECO_SPLIT_FROM_ROUND = 3
 ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_L
-# ECO rounds: the first on the detailed route, the second on the first's route and extraction (the fill
-# stage reads the last round's database). On run p13's route the first round read -214.6 ps extracted and
-# the second -135.4 ps, with hold met after both (ECO routes 6 and 7).
-ECO_ROUNDS = 2
+# ECO rounds: the first on the detailed route, each later one on the round before's route and extraction
+# (the fill stage reads the last round's database). On run p13's route the first round read -214.6 ps
+# extracted, the second -135.4 ps and the third, which splits the slow one-load nets, -1.7 ps, with hold
+# met after each (ECO routes 6 to 8).
+ECO_ROUNDS = 3
 
 # Routing
 # Global routing stops after three congestion iterations. Its extra iterations
