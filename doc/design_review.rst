@@ -309,8 +309,10 @@ cause and judged at placement or global route before the next detailed route.
        -65.4 ps, -15.8 ps and 392 without the ECO; its eight worst endpoints sit behind one changed net that
        the router took a long way round (77.8 fF). A second ECO round on that route's own extraction
        (ECO route 7) reads -135.4 ps with hold met; its eight worst endpoints sit behind the same two nets,
-       which repair does not buffer since their placement is short. Open.
-     - the partition's ECO routes 1 to 7; sign-off run 9
+       which repair does not buffer since their placement is short. A third round first splits each such
+       one-load net with a buffer half way (3 nets) and reads -1.7 ps with hold +9.7 ps (ECO route 8), with
+       39 slew pins left. Open on that figure.
+     - the partition's ECO routes 1 to 8; sign-off runs 9 and 10
    * - L11
      - At the top, the pin buffer of each south output took the port onto a new net and left the port's name
        on the old one, so the written netlist tied the buffer's input to its own output (33 loops). The
@@ -399,3 +401,17 @@ cause and judged at placement or global route before the next detailed route.
        -65.4 ps of setup and -15.8 ps of hold extracted, where route 8 read -497.5 ps and -63.6 ps; its ECO
        estimate is +2.8 ps and +10.0 ps with 2,380 cells added and 934 resized.
      - runs p10 to p13 (runs/ldpc_partition/route.rst), sign-off ``slack`` of the partition
+   * - L19
+     - With one ``mg_data`` copy per column (L16), the flow pulled each copy's registers from their pins
+       toward the merge unit, within 200 um of the pins (129 um on average), so that the outer columns'
+       copies stood in the middle of the spine and their outputs ran back across it. About 3,800 nets then
+       crossed the cut at x = 420 um against about 4,100 horizontal tracks in the spine's 101.5 um there
+       (3,300 on run t10), and global routing ended with 3,348 overflows (run t11); routability-driven
+       placement spread the cells but left the crossings and ended with 5,733 (run t12).
+     - high
+     - The merge bus's copies stay beside their pins (``PULLED_BUSES = ld core``), so that each bit crosses a
+       cut once, on the merge unit's net to the copies; the routability mode is not used. Repair at the
+       top's global route times on the routes' SPEF, so that it no longer stalls on an incremental reroute.
+       Run t13 routes globally without overflow in 23.1 minutes; its setup on the global routes (-334.8 ps,
+       unload and load paths) is open.
+     - runs t11 to t13 (runs/ldpc_decoder/closure.rst)

@@ -619,3 +619,23 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - 0
      - not read
      - ldpc_partition/route.rst
+   * - ECO route 8
+     - ldpc_partition
+     - third ECO round on ECO route 7, three slow one-load nets split (run p17); routed clean in 28.2 minutes; sign-off run 10
+     - -1.7
+     - -2
+     - +9.7
+     - n/a
+     - 0
+     - not read
+     - ldpc_partition/route.rst
+   * - global route t13
+     - ldpc_decoder
+     - merge bus copies beside their pins, no routability mode; global route without overflow (23.1 minutes); not routed in detail
+     - -334.8
+     - -151,564
+     - -398.6
+     - 0
+     - not routed
+     - not read
+     - ldpc_decoder/closure.rst

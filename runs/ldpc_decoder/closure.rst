@@ -602,3 +602,30 @@ now stay beside their pins (``PULLED_BUSES = ld core``), so that each bit crosse
 unit's net to the copies; the routability mode is taken out again, since it made the overflow worse. The
 run was stopped after the repair, before its incremental route, and run t13 repeats it with these two
 changes.
+
+Run t13
+-------
+
+Run t13 (build folder t13, 6 threads, run t11's netlist and floorplan, run p13's partition views, flow of
+commit ``7e962ba``) keeps the merge bus's copies beside their pins and places without the routability mode.
+Its global route ends without overflow after 23.1 minutes (run t12: 5,733 overflows, run t11: 3,348), so the
+cause found on run t12 holds: the spine's middle was full of the copies' outputs running back across it.
+
+=====================================  ==============  ==============  =================================
+Stage                                  Setup (ps)      Hold (ps)       Note
+=====================================  ==============  ==============  =================================
+global placement                       -786.1                          mg registers up to 331.8 um
+                                                                       from their pins (the single
+                                                                       mg_valid and mg_group)
+detailed placement                     -145.4
+clock tree                             -156.1          -107.6          run t11: -28.8, -102.0
+global route, before repair            -393.1          -399.8          0 overflows
+global route                           -334.8          -398.6          after slew repair
+=====================================  ==============  ==============  =================================
+
+Its timing on the global routes is worse than run t10's. The worst setup paths are the unload unit's
+``answer[0]`` into its ``capture`` registers and the load FIFOs' read pointers into ``ld_data``, not the
+merge bus. The trunk reaches the partition pins at 445.1 to 475.7 ps at SS on the global-route estimate
+(311.5 to 314.2 ps after the clock tree, against 265 ps), and the top's registers lie up to 427.7 ps from
+the latency that they are balanced to, which is where the hold misses come from. Run t13 was not routed in
+detail in this session.

@@ -546,3 +546,25 @@ Eight endpoints miss by 65.9 to 135.4 ps and the rest by at most 17.2 ps. The wo
 (0.87 ns at ``place5669/A`` in sign-off on ECO route 6). Repair does not buffer it, since its placement is short, and the
 router takes the same way round each time the net is routed again. That net, and a second one into
 ``place5640``, carry the partition's setup and slew misses after the ECO.
+
+ECO route 8 (run p17, the third ECO round)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Repair buffers a net by its placement, so it left the two slow nets of ECO route 7 as they were. From the
+third round on (``ECO_SPLIT_FROM_ROUND = 3``) the stage first puts a BUFx4f half way between the pins of
+each one-load net whose load misses the slew limit on the extracted wires, then repairs as before (commits
+``d105833`` and ``a9cb698``; build folder p17, 6 threads, on ECO route 7's database and SPEF). The first try
+stopped with a crash in the buffer command's name uniquifier, and the stage now names the buffer and its
+net. The round split 3 nets, added 91 cells and resized 1, read +0.1 ps and +10.0 ps on its estimate (39
+slew violations there) and routed no clock net again. The detailed route converged in one attempt in 28.2
+minutes at 21.4 GB peak, with 0 violations.
+
+=================================  ============  ============  ===========
+Extracted (flow's final report)    Setup (ps)    Hold (ps)     Slew pins
+=================================  ============  ============  ===========
+ECO route 7 (run p16, round 2)     -135.4        +7.0          42
+ECO route 8 (run p17, round 3)     -1.7          +9.7          39
+=================================  ============  ============  ===========
+
+One endpoint misses setup, by 1.7 ps; the next reads +3.3 ps. The slew misses are left on 39 pins. The
+partition's sign-off run 10 is on this route (runs/ldpc_partition/signoff.rst).

@@ -165,3 +165,26 @@ estimate) routed without a violation but extracted at -1,428.8 ps of setup, sinc
 on this route (build/sta_p13) reads every sink 244.9 to 372.3 ps from the pin at SS (skew 127.4 ps, against
 199.1 ps on route 8) and 167.6 to 276.9 ps at FF (109.3 ps), with the SRAMs leading their launch flops by up
 to 72.1 ps, against 290 ps, 50 ps and 25 ps. Not run on this route: the views' comparison with flat timing.
+
+Run 9: two ECO rounds (not recorded)
+------------------------------------
+
+``signoff run signoff/ldpc_partition.toml``, 6 jobs, 40 minutes, judged run p16: run p13's route with two
+ECO rounds (ECO routes 6 and 7, runs/ldpc_partition/route.rst), filled and extracted (build folder p16). It
+was started without ``--record``, so its figures are not in runs/signoff.csv and its ``record`` check fails
+against run 8's recorded figures; run 10 is the recorded run. 25 checks pass (routing, drc, lvs, ir, gatesim
+8 of 8, equiv, macros, power, mutants among them); slack, clocks and electrical stay open.
+
+===========  =====================================  =====================================
+Check        Run 8 (run p13, no ECO)                Run 9 (run p16, two ECO rounds)
+===========  =====================================  =====================================
+slack        setup -65.4 ps at SS (30 endpoints);   setup -135.4 ps at SS (14 of 49,909
+             hold -7.1 ps at TT, -15.8 ps at FF     endpoints, TNS -0.92 ns); hold met at
+                                                    every corner (+7.0 ps)
+electrical   392 at SS, worst 0.53 ns; 5 ports      42 at SS (worst 0.87 ns at
+             without a buffer                       ``place5669/A``), 27 at TT and FF; the
+                                                    same 5 ports
+clocks       148 pins over 60 ps at TT              148 pins over 60 ps at TT (the tree is
+                                                    held through the ECO)
+power        124.1 mW                               124.2 mW
+===========  =====================================  =====================================
