@@ -406,9 +406,9 @@ count the port budgets from different mean arrivals.
 Open items
 ----------
 
-The block is not signed off. The last whole sign-off runs are the partition's run 8 (25 checks pass, ir
-among them, with slack, electrical and clocks open, on run p13 without an ECO) and the top's run 3 on its
-old ECO database (20 checks pass). The top's latest route is run t10 (without its ECO), read with run p13's
+The block is not signed off. The last whole sign-off runs are the partition's run 10 (25 checks pass,
+ir among them, with slack, electrical and clocks open, on run p17 after three ECO rounds) and the top's run
+3 on its old ECO database (20 checks pass). The top's latest route is run t10 (without its ECO), read with run p13's
 partition views, and its checks so far ran with ``--only``. The items below are those of the project's
 overview (*Status*) and the sign-off pending list.
 
@@ -424,24 +424,25 @@ overview (*Status*) and the sign-off pending list.
        netlist the equivalence and crossing checks and 24 of 24 gate-level runs pass. Its timing, slew and
        clock checks fail without the ECO. Its LVS passes every item since the top's GDS is merged with its
        via cells renamed (review L17). The RTL now has one merge bus copy per column and one reset
-       register per partition (review L16); run t11 with them stopped at its global route.
+       register per partition (review L16); with the copies beside their pins, run t13 routes globally without
+       overflow (review L19) and has not been routed in detail.
      - *Gavle-LDPC design review*, *Gate-level findings*
    * - partition clock
-     - 244.9 to 372.3 ps and 127.4 ps of skew against 290 ps and 50 ps, SRAM lead up to 72.1 ps against
-       25 ps, on run p13 without the ECO (route 8: 245.3 to 444.4 ps, 199.1 ps). The port registers lie
-       within 47.9 ps of their mean (sign-off run 8, pass). The 290 ps also needs fewer or faster stages.
+     - 245.0 to 374.2 ps and 129.2 ps of skew against 290 ps and 50 ps, SRAM lead up to 71.9 ps against
+       25 ps, on run p17 (run p13 without the ECO: 244.9 to 372.3 ps, 127.4 ps; route 8: 245.3 to 444.4 ps,
+       199.1 ps). The port registers lie within 47.9 ps of their mean (sign-off run 8, pass). The 290 ps also needs fewer or faster stages.
      - *Clock tree of ldpc_partition*
    * - clock across the block
      - 627.5 to 945.5 ps and 318.0 ps of skew against 595 ps and 100 ps, on the old trees.
      - *Timing, clock and power checks*
    * - partition setup and hold
-     - Sign-off run 8, on run p13 without the ECO: setup -65.4 ps at SS (30 endpoints), met at TT and FF;
-       hold -7.1 ps at TT and -15.8 ps at FF. Its ECO routed clean but routed clock nets again and came back
-       at -1,428.8 ps; four ECO routes have missed (review L10).
+     - Sign-off run 10, on run p17 (three ECO rounds): setup -1.7 ps at SS on one endpoint, met at TT and
+       FF; hold met at every corner. Without the ECO (sign-off run 8) setup read -65.4 ps and hold -15.8 ps
+       (review L10).
      - *Routing of ldpc_partition*
    * - partition slew
-     - 392 pins over the slew limit at SS (worst 0.53 ns) and 5 ports without a buffer in sign-off run 8,
-       without the ECO.
+     - 39 pins over the slew limit at SS (worst 0.47 ns), 24 at TT and FF, and 5 ports without a buffer in
+       sign-off run 10 (392 at SS in run 8, without the ECO).
      - *Sign-off of ldpc_partition*
    * - top setup and hold
      - Run t10 without the ECO, with run p13's views: setup -260.9 ps at SS on the merge bus into the

@@ -188,3 +188,35 @@ clocks       148 pins over 60 ps at TT              148 pins over 60 ps at TT (t
                                                     held through the ECO)
 power        124.1 mW                               124.2 mW
 ===========  =====================================  =====================================
+
+Run 10: three ECO rounds
+------------------------
+
+``signoff run signoff/ldpc_partition.toml --record``, 10 jobs, 26 minutes beside a CI rehearsal, judged run
+p17: run p13's route with three ECO rounds (ECO routes 6 to 8), filled and extracted (build folder p17, flow
+of commit ``a9cb698``). 25 checks pass, among them routing, drc, lvs, ir, gatesim (8 of 8), equiv, macros,
+power (124.2 mW) and mutants (76.7% by the design's own bench alone, which binds at a release); slack, clocks
+and electrical stay open, and the verdict reads SIGNOFF OPEN.
+
+===========  =====================================  =====================================
+Check        Run 8 (run p13, no ECO)                Run 10 (run p17, three ECO rounds)
+===========  =====================================  =====================================
+slack        setup -65.4 ps at SS (30 endpoints);   setup -1.7 ps at SS (1 of 49,909
+             hold -7.1 ps at TT, -15.8 ps at FF     endpoints); hold met at every corner
+                                                    (+9.7 ps)
+electrical   392 at SS, worst 0.53 ns; 5 ports      39 at SS (worst 0.47 ns at
+             without a buffer                       ``_135297_/A2``), 24 at TT and FF; the
+                                                    same 5 ports
+clocks       148 pins over 60 ps at TT, worst       148 pins over 60 ps at TT, worst
+             72.8 ps; port registers pass           72.5 ps; port registers pass
+power        124.1 mW                               124.2 mW
+===========  =====================================  =====================================
+
+The worst setup path runs from ``u_control.p2_token_segment_select[16]`` into
+``u_phase2_front.u_rotate_high.data_in[357]``. ``make clock-insertion LEVEL=partition`` on this route
+(build/sta_p17) reads every sink 245.0 to 374.2 ps from the pin at SS (skew 129.2 ps) and 167.7 to 279.3
+ps at FF (111.6 ps), SRAM lead up to 71.9 ps, as on run p13, since the ECO holds the clock tree. The run's
+output folder was emptied afterwards by an ``--only ir`` run started into the same folder by mistake, so
+its reports are gone; the verdicts and figures above come from its console log and runs/signoff.csv, and
+the ir check's own drop figures were not kept. Not run on this route: the views' comparison with flat
+timing.

@@ -8,10 +8,11 @@ The block is a top level, `ldpc_decoder`, with a horizontal spine and six copies
 
 ![ldpc_decoder, run t10: metal layers M1 to M7 from its GDS, the spine between two rows of three partitions](runs/ldpc_decoder/route_t10.png)
 
-![ldpc_partition, run p13: metal layers M1 to M6 from its GDS, the SRAM columns along the south edge](runs/ldpc_partition/route_p13.png)
+![ldpc_partition, run p17: metal layers M1 to M6 from its GDS, the SRAM columns along the south edge](runs/ldpc_partition/route_p17.png)
 
 The pictures are the top's GDS of run t10 (metal layers M1 to M7, routed without its ECO), with the spine
-between the two rows of partitions, and the partition's GDS of sign-off run 8 (M1 to M6, run p13),
+between the two rows of partitions, and the partition's GDS of sign-off run 10 (M1 to M6, run p17, by
+`make partition-picture`),
 with the 12 SRAMs along its south edge and its pins along its north edge. The partition's clock tree is
 pictured in runs/ldpc_partition/clock_tree.png, and the drop maps of the partition's sign-off runs 6 and 7
 are beside its records (`ir_run6_*.png`, `ir_run7_*.png`, `make ir-maps`).
@@ -26,21 +27,41 @@ that `make handoff` collects, is [doc/integration.rst](doc/integration.rst).
 
 The design is **not signed off**. The last whole sign-off runs, recorded in runs/signoff.csv, are:
 
-- the partition's run 8 (runs/ldpc_partition/signoff.rst), on run p13: route 8's clock tree, two repair
-  rounds on global routes, a global and a detailed route, fill and extraction without an ECO. 25 checks
-  pass, among them routing, drc, lvs, ir (0.48% on VDD and 0.50% on VSS against 0.6%), gatesim, equiv,
-  power and mutants (with the partition's own testbench as an extra bench). Slack (setup -65.4 ps at SS,
-  hold -15.8 ps at FF), clocks (148 clock pins over 60 ps at TT) and electrical (392 slew violations at SS)
-  stay open, and the verdict reads SIGNOFF OPEN.
+- the partition's run 10 (runs/ldpc_partition/signoff.rst), on run p17: route 8's clock tree, two repair
+  rounds on global routes, a global and a detailed route (run p13), then three ECO rounds (ECO routes 6 to
+  8). 25 checks pass, among them routing, drc, lvs, ir,
+  gatesim (8 of 8), equiv, macros, power (124.2 mW) and mutants (with the partition's own testbench as an
+  extra bench); slack, clocks and electrical stay open, and the verdict reads SIGNOFF OPEN. Setup misses by 1.7 ps at SS on one of 49,909
+  endpoints and hold is met at every corner; 39 pins miss the slew limit at SS (worst 0.47 ns), 148 clock
+  pins exceed 60 ps of slew at TT, and five outputs meet logic without a buffer. Run 9, on the same route
+  after two ECO rounds, was not recorded (runs/ldpc_partition/signoff.rst).
 - the top's run 3 (runs/ldpc_decoder/signoff.rst), on its old ECO database, which predates the G1 fix, the
   load bus copies and both new grids.
 
 The top's latest checks are `signoff run --only` on run t10's route (filled, without the ECO) with the
 partition views of run p13 (build t10m, runs/ldpc_decoder/closure.rst): lvs and macros pass; setup reads
 -260.9 ps at SS, hold -118.3 ps at FF. Flat timing on the same pair reads func setup -507.0 ps at SS, on
-run t10's merged `mg_data` register into partition 5 (build/sta_t10m).
+run t10's merged `mg_data` register into partition 5 (build/sta_t10m). Run t13, with one `mg_data` copy
+per column, routes globally without overflow but has not been routed in detail.
 
 Recent changes and what they gave:
+
+- **Partition ECO (review L10).** The ECO stage had never estimated the nets that it adds or changes, so
+  repair timed them with no wire; it now estimates them from their placement. Without the clock balance it
+  holds every cell that drives a clock net, so that no clock net is routed again (ECO route 4 had routed
+  1,042 and extracted at -1,428.8 ps). It now runs in rounds, each on the last round's route and
+  extraction, and from the third round it first splits each one-load net whose load misses the slew limit
+  with a buffer half way between its pins, since repair buffers by placement and left two nets that the
+  router took a long way round. On run p13's route the flow's extracted setup goes from -65.4 ps without
+  the ECO to -214.6, -135.4 and -1.7 ps after rounds 1 to 3, hold from -15.8 ps to +9.7 ps and the slew
+  misses from 392 to 39 pins; each ECO route converged in one attempt in 26 to 37 minutes at 21 to 23 GB.
+- **Spine congestion (review L19).** Run t11's 3,348 global-route overflows in the spine's middle came from
+  the `mg_data` copies, which the flow had pulled from their pins toward the merge unit, so that their
+  outputs ran back across the middle of the spine: about 3,800 nets crossed the cut at x = 420 um against
+  about 4,100 horizontal tracks there. Routability-driven placement made it worse (5,733 overflows, run
+  t12). With the copies beside their pins, run t13's global route ends without overflow in 23.1 minutes;
+  its setup on the global routes reads -334.8 ps (unload and load paths). The top's repair at global route
+  now times on the routes' SPEF and no longer stalls.
 
 - **Partition repair on global routes (review L18).** Route 8's repair after the clock tree timed each net
   on its Steiner estimate, and the global router's congestion iterations then detoured the longest nets up
@@ -52,8 +73,7 @@ Recent changes and what they gave:
   -63.6 ps; the port registers' skew passes (47.9 ps at SS). Its ECO (2,380 cells added, 934 resized, +2.8
   ps and +10.0 ps on the estimate) routed without a violation in 52.3 minutes but extracted at -1,428.8 ps
   and -754.7 ps: it had routed clock nets again, and the clock gates' nets grew up to eight times (ECO
-  route 4, the fourth ECO route that missed, review L10). The stage now keeps the wires of the neighbours'
-  clock nets; that version has not been routed yet.
+  route 4, the fourth ECO route that missed, review L10); the ECO rounds above replace it.
 - **Top GDS merge (review L17).** The stock merge joined the top's via cells with the partition's via cells
   of the same name, so that the partition was not drawn as in its own GDS and sign-off's LVS traced nothing
   on run t10. `scripts/top_gds.py` renames the top's via cells first; LVS now passes every item on run t10's
@@ -69,6 +89,7 @@ Recent changes and what they gave:
 - **IR check.** Tried again with signoff 1.6d on run t10's route, sign-off's ir reads 2.12% and 2.16% at the
   one node into which it feeds partition 2's current, as before, so the 'tool:' row stays; `make ir-spread`
   reads 1.18% and 1.66% on the same grid (runs/ir.rst).
+
 
 Earlier changes, each in its run record and in doc/design_review.rst:
 
@@ -92,12 +113,15 @@ Earlier changes, each in its run record and in doc/design_review.rst:
 - **Hand-off.** `make handoff` collects the final views of both levels with a manifest, and
   doc/integration.rst is the integration guide.
 
-Figures name their run in runs/ (see runs/runs.rst). The partition's figures come from sign-off run 8 on
-run p13 (flow of commit `abd2345`, built in build folders p10 and p13; fill and extraction without the ECO
-in p13n). The top's timing, clock, LVS and macro figures come from run t10 (flow of commit `e6749eb` through
+Figures name their run in runs/ (see runs/runs.rst). The partition's figures come from sign-off run 10 on
+run p17 (flow of commit `abd2345` through run p13's detailed route, built in build folders p10 and p13; ECO
+rounds 1 and 2 with the stage of commit `36db05c` and round 3 with that of commit `d105833`, in build folders
+p15, p16 and p17; `ECO_ROUNDS = 3` is set in commit `a9cb698`), its clock insertion
+figures from `make clock-insertion` on run p17 (build/sta_p17). The top's timing, clock, LVS and macro figures come from run t10 (flow of commit `e6749eb` through
 its detailed route, then fill and final on that route without the ECO), its GDS merged by
 `scripts/top_gds.py` of commit `191e0f0` with run p13's partition GDS and read with run p13's views by
-`signoff run --only` in build/signoff/t10m-timing; run t11's figures from its stage logs (commit `abd2345`);
+`signoff run --only` in build/signoff/t10m-timing; runs t11 to t13 from their stage logs (commits `abd2345`,
+`7e962ba`);
 the top's G1, scan and drop figures from run t9 (flow of commit `fcfc18b`); its older figures from its run 3
 (flows of commits `259629e` and `92648f1`).
 
@@ -107,12 +131,12 @@ the top's G1, scan and drop figures from run t9 (flow of commit `fcfc18b`); its 
 | decisions bit-exact with the reference model | 16 of 16 bench runs pass at the top, 7 of 7 items at the partition | top `--only bench` on commit `3f50420` and in the CI run of commit `02a551d`; partition run 7 | met |
 | coverage at least 90% of lines and branches | top 3 of 3 items; partition 3 of 3 items (99.1% and 99.0% by the design's own bench) | same | met |
 | mutants at their bars | top 29 of 30 and 18 of 20; partition 86.7% and 85% with its own testbench as an extra bench (76.7% by the design's bench alone, which is all a release counts) | top `--only mutants` on commit `191e0f0`; partition run 8 | met outside a release |
-| gate-level runs from random starts | partition 8 of 8; top 24 of 24 on run t9's netlist | partition run 8; top `--only gatesim` on run t9 | met |
-| setup and hold in both modes at SS, TT and FF | partition (run p13, no ECO) setup -65.4 ps at SS, met at TT and FF; hold met at SS, -7.1 ps at TT, -15.8 ps at FF; top (run t10, no ECO, with run p13's views) setup -260.9 ps at SS, -4.5 ps at TT, met at FF; hold -109.2 ps at SS, -115.0 ps at TT, -118.3 ps at FF | partition run 8; top `--only` in build t10m | open |
-| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition (run p13): port registers within 47.9 ps of their mean at SS (pass), 148 clock pins over 60 ps at TT (sign-off run 8); every sink 244.9 to 372.3 ps from its pin at SS (skew 127.4 ps; route 8: 245.3 to 444.4 ps, 199.1 ps) and 167.6 to 276.9 ps at FF, SRAM lead up to 72.1 ps (`make clock-insertion` on run p13); top: port registers within 50.9 ps of their mean at SS, 22 clock pins over 60 ps at TT, every sink 659.3 to 1040.7 ps from the block pin at SS (`make clock-insertion LEVEL=top`, run t10 with route 8); trunk to the partition pins 368.8 to 393.6 ps at SS on the global-route estimate, against 265 ps | partition run 8 and build/sta_p13; top run t10 | open |
+| gate-level runs from random starts | partition 8 of 8; top 24 of 24 on run t9's netlist | partition run 10; top `--only gatesim` on run t9 | met |
+| setup and hold in both modes at SS, TT and FF | partition (run p17, three ECO rounds) setup -1.7 ps at SS on one endpoint, met at TT and FF; hold met at every corner; top (run t10, no ECO, with run p13's views) setup -260.9 ps at SS, -4.5 ps at TT, met at FF; hold -109.2 ps at SS, -115.0 ps at TT, -118.3 ps at FF | partition run 10; top `--only` in build t10m | open |
+| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition (run p17): port registers within the 50 ps bound (pass), 148 clock pins over 60 ps at TT, worst 72.5 ps (sign-off run 10); every sink 245.0 to 374.2 ps from its pin at SS (skew 129.2 ps; run p13 without the ECO: 244.9 to 372.3 ps, 127.4 ps) and 167.7 to 279.3 ps at FF (111.6 ps), SRAM lead up to 71.9 ps (`make clock-insertion` on run p17, build/sta_p17); top: port registers within 50.9 ps of their mean at SS, 22 clock pins over 60 ps at TT, every sink 659.3 to 1040.7 ps from the block pin at SS (`make clock-insertion LEVEL=top`, run t10 with route 8); trunk to the partition pins 368.8 to 393.6 ps at SS on the global-route estimate, against 265 ps | partition run 10 and build/sta_p17; top run t10 | open |
 | SLVT at most 32% of instances | 1.42% of the chip's instances | `make slvt-share` after the top's old ECO | met |
 | LLR input 450 ps, decision output 550 ps, ring 8 ns | constrained; on run t10 one output misses by 18.2 ps at SS (`llr0_ready`), and the top's worst setup paths are spine buses into the partitions | top `--only slack` in build t10m | open |
-| static IR at most 3% at 1.25 x virus load (2.4% combined at the virus load; 1.8% top, 0.6% partition) | partition 0.48% (VDD) and 0.50% (VSS) on run p13 (0.49% and 0.50% on route 8); top 1.18% and 1.66% on run t9's routed grid by `make ir-spread`; sums 1.67% and 2.16%, and 2.09% and 2.70% at 1.25 times the load | partition runs 7 and 8; top run t9, runs/ir.rst | met by the own check; sign-off's top figure open (tool) |
+| static IR at most 3% at 1.25 x virus load (2.4% combined at the virus load; 1.8% top, 0.6% partition) | partition 0.48% (VDD) and 0.50% (VSS) on run p13 (0.49% and 0.50% on route 8), and within 0.6% again on run p17 (sign-off run 10, whose figures were not kept); top 1.18% and 1.66% on run t9's routed grid by `make ir-spread`; sums 1.67% and 2.16%, and 2.09% and 2.70% at 1.25 times the load | partition runs 7 and 8; top run t9, runs/ir.rst | met by the own check; sign-off's top figure open (tool) |
 | partition utilization 52% at RTL freeze | 52.15% counting macros at the floorplan; outline 268.272 x 222.480 um | partition floorplan, `make slvt-share` | met |
 | die 1.5:1, channels at most 10 um | 834.624 x 556.470 um (1.4998) on the partition's outline | top run t9 | met |
 | memory BIST on all 72 SRAMs in the final netlist | 72 of 72 SRAMs tested and each one's fault seen on the ring, on the top's old ECO netlist and the partition's netlist of run 5 | `make gate-bist` after the top's old ECO | met on those netlists |
@@ -122,16 +146,21 @@ the top's G1, scan and drop figures from run t9 (flow of commit `fcfc18b`); its 
 
 Open items, each also in signoff/pending:
 
-- Partition timing: sign-off run 8 reads setup -65.4 ps at SS (30 endpoints), hold -15.8 ps at FF (71
-  endpoints) and 392 slew violations without an ECO. Its ECO (+2.8 ps and +10.0 ps on the estimate) routed
-  clean but routed clock nets again and extracted at -1,428.8 ps; the next ECO keeps every clock net's
-  wires.
-- Partition clocks: 148 register clock pins over 60 ps of slew at TT (worst 72.8 ps).
-- The top's route with one `mg_data` copy per column (run t11): its global route left 3,348 overflows in
-  the spine, and repair on those routes stalled. The spine's congestion needs a fix before the top is
-  routed again; until then the top's figures are run t10's, whose `mg_data` registers stand up to 518 um
-  from partition 5's pins (setup -260.9 ps at SS). The top's hold misses (-118.3 ps at FF, scan chain steps
-  into the ring control's snapshot), its ECO and its whole sign-off run are open too.
+- Partition timing and slew: sign-off run 10 reads setup -1.7 ps at SS (one endpoint, from
+  `u_control.p2_token_segment_select[16]` into the phase-2 high rotator) with hold met, and 39 pins over
+  the slew limit at SS (24 at TT and FF). The ECO's third round split the two nets that had carried the
+  second round's misses; one more round on this route has not been run.
+- Partition clocks: 148 register clock pins over 60 ps of slew at TT (worst 72.8 ps); the ECO holds the
+  clock tree, so it does not change them.
+- Partition ports: five outputs (`scan_out[4:7]`, `ul_request`) meet logic without a buffer; the flow does
+  not buffer the partition's ports.
+- The top with one `mg_data` copy per column (run t13) routes globally without overflow, but reads setup
+  -334.8 ps and hold -398.6 ps on its global routes and has not been routed in detail; until it is, the
+  top's figures are run t10's, whose `mg_data` registers stand up to 518 um from partition 5's pins (setup
+  -260.9 ps at SS). The top's hold misses (-118.3 ps at FF on run t10, scan chain steps into the ring
+  control's snapshot, where the top's registers lie up to 427.7 ps from their balance target on run t13),
+  its ECO and its whole sign-off run are open too.
+- The hand-off views and the release run are not made: neither level has a final database.
 - The top's trunk reaches the partition pins about 100 ps after the 265 ps budget, and every sink of the
   block lies 659.3 to 1040.7 ps from its clock pin at SS on run t10 with route 8 (spread 381.4 ps).
 - The top's IR figure from the sign-off ir check is a tool fault (it feeds each partition's current into
