@@ -18,12 +18,16 @@ TOP_PROVISIONAL_LEF := $(PROVISIONAL_LEF)
 TOP_PROVISIONAL_LIB := $(PROVISIONAL_LIB)
 TOP_PARTITION_FLOORPLAN := $(PARTITION_BUILD)/2_floorplan.odb
 
+# ECO rounds after the first, each on the last round's route and its extraction (flow/lib/eco_names.tcl)
+TOP_ECO_ROUNDS := $(if $(filter-out 0 1,$(ECO_ROUNDS)),$(shell seq 2 $(ECO_ROUNDS)))
+TOP_ECO_OUTPUT := $(if $(TOP_ECO_ROUNDS),5_2_eco$(lastword $(TOP_ECO_ROUNDS)).odb,5_2_eco.odb)
+
 TOP_ENV := env $(TOP_SETTINGS) \
 	PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \
 	SYNTH_LIBS='$(SYNTH_LIBS)' SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' THREADS='$(THREADS)' \
 	RESULTS_DIR='$(TOP_BUILD)' REPORTS_DIR='$(TOP_BUILD)/reports' LOGS_DIR='$(TOP_BUILD)/logs' \
-	PARTITION_FLOORPLAN='$(TOP_PARTITION_FLOORPLAN)'
+	PARTITION_FLOORPLAN='$(TOP_PARTITION_FLOORPLAN)' FILL_INPUT='$(TOP_ECO_OUTPUT)'
 
 TOP_OPENROAD = mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs && $(TOP_ENV) $(OPENROAD_RUN)
 
@@ -43,7 +47,7 @@ top-place: $(TOP_BUILD)/3_2_detail_place.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-global-route: $(TOP_BUILD)/5_1_global_route.odb
 top-route: $(TOP_BUILD)/5_2_route.odb
-top-eco: $(TOP_BUILD)/5_2_eco.odb
+top-eco: $(TOP_BUILD)/$(TOP_ECO_OUTPUT)
 top-fill: $(TOP_BUILD)/5_3_fill.odb
 top-final: $(TOP_BUILD)/6_final.odb
 top-gds: $(TOP_BUILD)/6_final.gds
@@ -126,6 +130,9 @@ endif
 
 TOP_CLOCKED_OPENROAD = mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs && $(TOP_ENV) \
 	MACRO_LIBS='$(word 1,$(TOP_CLOCKED_LIBS))' MACRO_FAST_LIBS='$(word 2,$(TOP_CLOCKED_LIBS))' $(OPENROAD_RUN)
+# $(call top_round_openroad,ROUND): the same for an ECO round after the first
+top_round_openroad = mkdir -p $(TOP_BUILD)/reports $(TOP_BUILD)/logs && $(TOP_ENV) ECO_ROUND=$1 \
+	MACRO_LIBS='$(word 1,$(TOP_CLOCKED_LIBS))' MACRO_FAST_LIBS='$(word 2,$(TOP_CLOCKED_LIBS))' $(OPENROAD_RUN)
 
 # OpenROAD stages from the clock tree on
 # $(call top_stage,STAMP,INPUT,OUTPUT,SCRIPT,EXTRA INPUTS) reruns a stage when its input database, scripts,
@@ -154,8 +161,32 @@ $(eval $(call top_stage,extract,5_2_route.odb,5_2_extract.spef,flow/lib/extract.
 $(eval $(call top_stage,eco,5_2_extract.spef,5_2_eco_placed.odb,flow/lib/eco_cells.tcl,$(TOP_BUILD)/5_2_route.odb flow/lib/scan_hold.tcl flow/lib/routing.tcl flow/lib/eco_names.tcl))
 $(eval $(call top_stage,eco_route,5_2_eco_placed.odb,5_2_eco.odb,flow/lib/eco_route.tcl,flow/lib/eco_names.tcl))
 
+# Later ECO rounds, each on the database and SPEF that the round before wrote
+# $(call top_eco_round,ROUND,PREVIOUS STAGE NAME)
+TOP_ECO_INPUTS = flow/lib/scan_hold.tcl flow/lib/routing.tcl flow/lib/eco_names.tcl
+define top_eco_round
+$(TOP_BUILD)/eco$1.stamp: FORCE $(TOP_BUILD)/$2.odb $(TOP_CLOCKED_MADE) | $(FAST_LIBS)
+	$$(call stamp,$$@,$(TOP_BUILD)/$2.odb $(TOP_BUILD)/$2.spef flow/lib/eco_cells.tcl $(TOP_ECO_INPUTS) $(TOP_CLOCKED_LIBS) \
+		$(TOP_MACRO_LEFS) $(TOP_SDC) flow/lib/setup.tcl flow/lib/checks.tcl $(TOP_BLOCK_DIR)/setup.tcl,$$(call \
+		top_settings,flow/lib/eco_cells.tcl $(TOP_ECO_INPUTS) $(TOP_SDC) flow/lib/setup.tcl flow/lib/checks.tcl \
+		$(TOP_BLOCK_DIR)/setup.tcl))
+
+$(TOP_BUILD)/5_2_eco$1_placed.odb: $(TOP_BUILD)/eco$1.stamp
+	$$(call top_round_openroad,$1) flow/lib/eco_cells.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_eco$1_placed.log
+
+$(TOP_BUILD)/eco_route$1.stamp: FORCE $(TOP_BUILD)/5_2_eco$1_placed.odb $(TOP_CLOCKED_MADE) | $(FAST_LIBS)
+	$$(call stamp,$$@,$(TOP_BUILD)/5_2_eco$1_placed.odb flow/lib/eco_route.tcl flow/lib/eco_names.tcl $(TOP_CLOCKED_LIBS) \
+		$(TOP_MACRO_LEFS) $(TOP_SDC) flow/lib/setup.tcl flow/lib/checks.tcl $(TOP_BLOCK_DIR)/setup.tcl,$$(call \
+		top_settings,flow/lib/eco_route.tcl flow/lib/eco_names.tcl $(TOP_SDC) flow/lib/setup.tcl flow/lib/checks.tcl \
+		$(TOP_BLOCK_DIR)/setup.tcl))
+
+$(TOP_BUILD)/5_2_eco$1.odb: $(TOP_BUILD)/eco_route$1.stamp
+	$$(call top_round_openroad,$1) flow/lib/eco_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_eco$1.log
+endef
+$(foreach round,$(TOP_ECO_ROUNDS),$(eval $(call top_eco_round,$(round),$(if $(filter 2,$(round)),5_2_eco,5_2_eco$(shell expr $(round) - 1)))))
+
 # Filler and decap cells, and the placement, antenna and supply checks
-$(eval $(call top_stage,fill,5_2_eco.odb,5_3_fill.odb,flow/lib/fill.tcl))
+$(eval $(call top_stage,fill,$(TOP_ECO_OUTPUT),5_3_fill.odb,flow/lib/fill.tcl))
 
 # Netlist, DEF, extraction and timing
 $(eval $(call top_stage,final,5_3_fill.odb,6_final.odb,flow/lib/final.tcl))

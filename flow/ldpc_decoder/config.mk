@@ -103,14 +103,26 @@ HOLD_MAX_BUFFER_PERCENT = 30
 SCAN_HOLD_BUFFER = HB4xp67_ASAP7_75t_R
 SCAN_HOLD_STEP_PS = 30
 
-# ECO on the routed database (flow/lib/eco_cells.tcl): no balance or SLVT
+# ECO on the routed database (flow/lib/eco_cells.tcl): no balance, and SLVT allowed for routed paths, as in
+# the partition (the chip's SLVT share was 1.42% of its instances against 32%)
 ECO_CLOCK_BALANCE = 0
-ECO_ALLOW_SLVT = 0
+ECO_ALLOW_SLVT = 1
 # Detailed-route attempts of the ECO route, each after clearing the nets whose pins had no access point
 ECO_ROUTE_ATTEMPTS = 6
-# The ECO splits no net (flow/lib/eco_cells.tcl)
-ECO_SPLIT_FROM_ROUND = 0
+# The ECO splits each net whose loads miss the slew limit on the extracted wires with a buffer half way
+# between its driver and its loads, and buffers each port that meets a cell other than a buffer or an
+# inverter beside its pin (flow/lib/eco_cells.tcl), as the partition's fourth round does
+ECO_SPLIT_FROM_ROUND = 1
+ECO_SPLIT_FANOUT_FROM_ROUND = 1
 ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_L
+ECO_PORT_BUFFER_FROM_ROUND = 1
+ECO_PORT_BUFFER = BUFx4f_ASAP7_75t_L
+# From this ECO round on, each clock leaf buffer whose sinks miss ECO_CLOCK_LEAF_SLEW_PS of slew at SS is
+# stepped up through ECO_CLOCK_LEAF_SIZES (flow/lib/eco_cells.tcl); 0 for never. The limit at SS
+# stands for about 53 ps at TT, as in the partition.
+ECO_CLOCK_LEAF_FROM_ROUND = 1
+ECO_CLOCK_LEAF_SIZES = $(CLOCK_BUFFERS)
+ECO_CLOCK_LEAF_SLEW_PS = 75
 # Global routing, and the ECO's global route, stop after 15 congestion iterations with any overflow left to
 # the detailed router. Run t10 routed without overflow after 11; run t11, with three copies of the merge bus
 # and their fan-in across the spine, had not after 21 iterations and 56 minutes, each iteration slower.
@@ -123,7 +135,8 @@ GLOBAL_ROUTE_REPAIR = 0
 # Routing
 ROUTING_LAYER_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 DETAILED_ROUTE_ITERATIONS = 40
-# Filler goes into the ECO stage's database
-FILL_INPUT = 5_2_eco.odb
+# ECO rounds: the first on the detailed route, each later one on the round before's route and extraction;
+# the fill stage reads the last round's database (flow/top.mk)
+ECO_ROUNDS = 2
 # One set a threshold voltage: the filler placer matches each row gap to its neighbours' implant
 FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL

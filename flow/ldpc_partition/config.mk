@@ -79,14 +79,27 @@ ECO_ALLOW_SLVT = 1
 # Detailed-route attempts of the ECO route, each after clearing the nets whose pins had no access point
 ECO_ROUTE_ATTEMPTS = 6
 # From this ECO round on, each one-load net whose load misses the slew limit on the extracted wires gets a
-# buffer half way between its pins (flow/lib/eco_cells.tcl); 0 for none
+# buffer half way between its pins (flow/lib/eco_cells.tcl); 0 for none. From ECO_SPLIT_FANOUT_FROM_ROUND
+# on, so do nets with several loads, half way between the driver and the loads' centre.
 ECO_SPLIT_FROM_ROUND = 3
+ECO_SPLIT_FANOUT_FROM_ROUND = 4
 ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_L
+# From this ECO round on, a port that meets a cell other than a buffer or an inverter, or an output whose
+# driver misses the slew limit, gets a buffer beside its pin (flow/lib/eco_cells.tcl); 0 for none
+ECO_PORT_BUFFER_FROM_ROUND = 4
+ECO_PORT_BUFFER = BUFx4f_ASAP7_75t_L
+# From this ECO round on, each clock leaf buffer whose sinks miss ECO_CLOCK_LEAF_SLEW_PS of slew at SS is
+# stepped up through ECO_CLOCK_LEAF_SIZES (flow/lib/eco_cells.tcl); 0 for never. After ECO route 8 the
+# worst leaf read 72.5 ps at TT and 101.5 ps at SS; the limit at SS stands for about 53 ps at TT.
+ECO_CLOCK_LEAF_FROM_ROUND = 4
+ECO_CLOCK_LEAF_SIZES = $(CLOCK_LEAF_SIZES)
+ECO_CLOCK_LEAF_SLEW_PS = 75
 # ECO rounds: the first on the detailed route, each later one on the round before's route and extraction
 # (the fill stage reads the last round's database). On run p13's route the first round read -214.6 ps
 # extracted, the second -135.4 ps and the third, which splits the slow one-load nets, -1.7 ps, with hold
-# met after each (ECO routes 6 to 8).
-ECO_ROUNDS = 3
+# met after each (ECO routes 6 to 8). The fourth buffers the bare ports and splits the slow nets with
+# several loads.
+ECO_ROUNDS = 4
 
 # Routing
 # Global routing stops after three congestion iterations. Its extra iterations

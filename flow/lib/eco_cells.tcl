@@ -89,7 +89,74 @@ global_route -start_incremental
 # up to eight times. The sinks stay free, since a held cell takes no buffer at
 # its inputs (an SRAM's write data needs hold buffers); the leaf nets of sinks
 # that repair resizes are routed again.
+# resize_slow_leaves: steps up each clock leaf buffer (a cell of SIZES that drives a clock net on which no
+# cell drives a clock net in turn) whose sinks miss LIMIT_PS of slew at the slow corner, until they meet it
+# or the largest size is reached, and returns the resized cells
+# The extracted wires of the leaf net stay valid, since its pins keep their names, so each step is timed on
+# them. After ECO route 8, six BUFx2 leaves with 22 registers each gave the partition's register clock pins
+# up to 72.5 ps of slew at TT against 60 (101.5 ps at SS, where about 1.4 times the typical slew is seen on
+# these nets). The kit's BUFx2, BUFx3 and BUFx4 share one input pin, so a leaf resized among them that
+# keeps its place keeps its input net's wires.
+proc resize_slow_leaves {sizes limit_ps} {
+  set block [ord::get_db_block]
+  set resized {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set tree 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+          set tree 1
+        }
+      }
+    }
+    if {$driver eq "" || $tree} {
+      continue
+    }
+    set inst [$driver getInst]
+    set start [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$start < 0} {
+      continue
+    }
+    set sinks [get_pins -quiet -of_objects [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -filter "direction == input"]
+    if {![llength $sinks]} {
+      continue
+    }
+    set index $start
+    while {1} {
+      set worst 0.0
+      foreach pin $sinks {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $limit_ps || $index == [llength $sizes] - 1} {
+        break
+      }
+      incr index
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+    }
+    if {$index != $start} {
+      lappend resized $inst
+      puts [format "eco: clock leaf %s %s -> %s, worst sink slew %.1f ps" [$inst getName] [lindex $sizes $start] \
+        [lindex $sizes $index] $worst]
+    }
+  }
+  return $resized
+}
+
 set held_clock_cells {}
+set resized_leaves {}
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$::env(ECO_CLOCK_LEAF_FROM_ROUND) > 0 && $round >= $::env(ECO_CLOCK_LEAF_FROM_ROUND)} {
+  set resized_leaves [resize_slow_leaves $::env(ECO_CLOCK_LEAF_SIZES) $::env(ECO_CLOCK_LEAF_SLEW_PS)]
+  puts "eco: [llength $resized_leaves] clock leaves resized"
+}
 if {$::env(ECO_CLOCK_BALANCE)} {
   source [block_file clock_balance.tcl]
   eco_clock_balance
@@ -111,23 +178,135 @@ if {$::env(ECO_CLOCK_BALANCE)} {
 }
 allow_slvt
 
-# split_slow_nets: puts a buffer half way along each one-load signal net whose load pin misses the slew
-# limit on the extracted wires, and returns how many it split
-# Repair buffers a net by its placement, so a net whose routed wire is slow for the distance between its
-# pins keeps its slew: after ECO route 7 the partition's worst setup paths ran through two such nets, one of
-# them 61 um between its pins on 125 um of wire and 0.87 ns of slew at SS.
-proc split_slow_nets {buffer} {
-  set file [file join $::env(REPORTS_DIR) [lindex [eco_names] 0]_slow_nets.rpt]
+# slew_violators: the pins that miss the slew limit on the current parasitics, as listed in a report of the
+# round's name and SUFFIX
+proc slew_violators {suffix} {
+  set file [file join $::env(REPORTS_DIR) [lindex [eco_names] 0]_$suffix.rpt]
   tee -quiet -file $file {report_check_types -max_slew -violators}
   set stream [open $file]
   set lines [split [read $stream] "\n"]
   close $stream
-  set split 0
-  set nets [dict create]
+  set names {}
   foreach line $lines {
-    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# buffer_like: whether a cell is a buffer or an inverter (the kit's BUF, HB and INV cells)
+proc buffer_like {inst} {
+  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+}
+
+# buffer_ports: gives a signal port a buffer of its own beside its pin where an input meets a cell that is not
+# a buffer or an inverter, where an output is driven by such a cell, or where an output's driver misses the
+# slew limit, and returns how many
+# The electrical check wants a buffer at every port. The partition's flow buffers no port, and after ECO
+# route 8 four scan outputs were driven by their last flops, one input met an AND gate, and seven outputs
+# were driven over about 83 um of wire by inverters that repair did not size.
+# The port keeps its net (review L11): an input's loads move to the buffer's new net, and an output's driver
+# and other loads move to the new net that the buffer reads.
+proc buffer_ports {buffer_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_name]
+  if {$master eq "NULL"} {
+    error "eco: no buffer $buffer_name for the ports"
+  }
+  set input_pin ""
+  set output_pin ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
       continue
     }
+    if {[$mterm getIoType] eq "INPUT"} {
+      set input_pin [$mterm getName]
+    } elseif {[$mterm getIoType] eq "OUTPUT"} {
+      set output_pin [$mterm getName]
+    }
+  }
+  set slow_drivers [dict create]
+  foreach name [slew_violators port_slew] {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 1} {
+      set iterm [sta::sta_to_db_pin $pins]
+      if {$iterm ne "NULL" && [$iterm isOutputSignal]} {
+        dict set slow_drivers [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set core [$block getCoreArea]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] != 1} {
+      continue
+    }
+    set direction [$bterm getIoType]
+    if {$direction ni {INPUT OUTPUT}} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {![llength $iterms]} {
+      continue
+    }
+    set bare 0
+    set tied 0
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+        set tied 1
+      }
+      if {![buffer_like $inst] && ($direction eq "INPUT" || [$iterm isOutputSignal])} {
+        set bare 1
+      }
+    }
+    if {$tied || (!$bare && !($direction eq "OUTPUT" && [dict exists $slow_drivers [$net getName]]))} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    if {!$found} {
+      error "eco: port [$bterm getName] has no placed pin"
+    }
+    set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
+    set name [lindex [eco_names] 0]_port_$added
+    set inner [odb::dbNet_create $block ${name}_net]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {$direction eq "INPUT"} {
+      [$inst findITerm $input_pin] connect $net
+      [$inst findITerm $output_pin] connect $inner
+    } else {
+      [$inst findITerm $input_pin] connect $inner
+      [$inst findITerm $output_pin] connect $net
+    }
+    puts "eco: port [$bterm getName] ([string tolower $direction]) buffered by $name"
+    incr added
+  }
+  return $added
+}
+
+# split_slow_nets: puts a buffer on each signal net whose load pin misses the slew limit on the extracted
+# wires, half way between its driver and its loads' centre, and returns how many it split
+# Repair buffers a net by its placement, so a net whose routed wire is slow for the distance between its
+# pins keeps its slew: after ECO route 7 the partition's worst setup paths ran through two such one-load
+# nets, one of them 61 um between its pins on 125 um of wire and 0.87 ns of slew at SS, and after ECO route
+# 8 the worst slew pins sat on eight-load nets whose BUFx16f drivers stood about 100 um from their loads
+# (0.46 ns). Nets with one load are split from round ECO_SPLIT_FROM_ROUND, nets with several from round
+# ECO_SPLIT_FANOUT_FROM_ROUND (0 for never).
+proc split_slow_nets {buffer fanout} {
+  set split 0
+  set nets [dict create]
+  foreach name [slew_violators slow_nets] {
     set pins [get_pins -quiet $name]
     if {[llength $pins] != 1} {
       continue
@@ -137,23 +316,32 @@ proc split_slow_nets {buffer} {
       continue
     }
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 2 ||
-        [llength [$net getBTerms]] != 0 || [dict exists $nets [$net getName]]} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] != 0 ||
+        [dict exists $nets [$net getName]]} {
       continue
     }
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    if {$loads < 1 || ($loads > 1 && !$fanout)} {
+      continue
+    }
+    # The point is in whole database units: the mean of the driver's centre and the loads' centre
     set driver ""
+    set load_x 0
+    set load_y 0
     foreach other [$net getITerms] {
+      set box [$other getBBox]
       if {[$other isOutputSignal]} {
-        set driver $other
+        set driver $box
+      } else {
+        incr load_x [expr {[$box xMin] + [$box xMax]}]
+        incr load_y [expr {[$box yMin] + [$box yMax]}]
       }
     }
     if {$driver eq ""} {
       continue
     }
-    set a [$driver getBBox]
-    set b [$iterm getBBox]
-    set x [ord::dbu_to_microns [expr {([$a xMin] + [$a xMax] + [$b xMin] + [$b xMax]) / 4}]]
-    set y [ord::dbu_to_microns [expr {([$a yMin] + [$a yMax] + [$b yMin] + [$b yMax]) / 4}]]
+    set x [ord::dbu_to_microns [expr {($loads * ([$driver xMin] + [$driver xMax]) + $load_x) / (4 * $loads)}]]
+    set y [ord::dbu_to_microns [expr {($loads * ([$driver yMin] + [$driver yMax]) + $load_y) / (4 * $loads)}]]
     dict set nets [$net getName] 1
     # The buffer and its net are named here: without names the command crashed in the name uniquifier
     incr split
@@ -163,8 +351,25 @@ proc split_slow_nets {buffer} {
   return $split
 }
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set ports 0
+if {$::env(ECO_PORT_BUFFER_FROM_ROUND) > 0 && $round >= $::env(ECO_PORT_BUFFER_FROM_ROUND)} {
+  set ports [buffer_ports $::env(ECO_PORT_BUFFER)]
+  puts "eco: $ports ports buffered beside their pins"
+}
+# Time the edits made outside the resizer again
+# The port buffers and the leaf sizes are edits of the database, which leave
+# the parasitics estimate out of step: the resizer's next command stopped on
+# EST-0104. Every net is estimated again from its placement and the extracted
+# wires are read over it, so that only the new nets keep the estimate. A port
+# net whose pins changed keeps the extraction of its old wire without its new
+# driver, which is timed as no wire: its buffer stands beside the pin.
+if {$ports > 0 || [llength $resized_leaves] > 0} {
+  estimate_parasitics -placement
+  read_spef_corners [file join $::env(RESULTS_DIR) $input_spef]
+}
 if {$::env(ECO_SPLIT_FROM_ROUND) > 0 && $round >= $::env(ECO_SPLIT_FROM_ROUND)} {
-  puts "eco: [split_slow_nets $::env(ECO_SPLIT_BUFFER)] slow one-load nets split by a buffer half way"
+  set fanout [expr {$::env(ECO_SPLIT_FANOUT_FROM_ROUND) > 0 && $round >= $::env(ECO_SPLIT_FANOUT_FROM_ROUND)}]
+  puts "eco: [split_slow_nets $::env(ECO_SPLIT_BUFFER) $fanout] slow nets split by a buffer half way"
 }
 repair_design
 report_electrical ${eco}_after_design_repair
@@ -238,11 +443,43 @@ foreach inst [$block getInsts] {
     lappend changed_cells $inst
   }
 }
+# A clock leaf that was resized in place keeps its input net's wires where its input pin keeps its shape
+# pin_shapes: the shapes of a master's signal input pins, by pin name
+proc pin_shapes {master_name} {
+  set shapes {}
+  foreach mterm [[[ord::get_db] findMaster $master_name] getMTerms] {
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shapes [$mterm getName] [lsort $boxes]
+  }
+  return $shapes
+}
+set kept_leaf_inputs [dict create]
+foreach inst $resized_leaves {
+  lassign [dict get $cells_before [$inst getName]] master x y
+  lassign [$inst getLocation] new_x new_y
+  if {$x == $new_x && $y == $new_y && [pin_shapes $master] eq [pin_shapes [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set kept_leaf_inputs [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
 set changed_nets [dict create]
 foreach inst $changed_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} &&
+        !([dict exists $kept_leaf_inputs [$net getName]] && [$net getSigType] eq "CLOCK" &&
+          [lsearch -exact $resized_leaves $inst] >= 0)} {
       dict set changed_nets [$net getName] 1
     }
   }
