@@ -415,3 +415,32 @@ cause and judged at placement or global route before the next detailed route.
        Run t13 routes globally without overflow in 23.1 minutes; its setup on the global routes (-334.8 ps,
        unload and load paths) is open.
      - runs t11 to t13 (runs/ldpc_decoder/closure.rst)
+   * - L20
+     - After three ECO rounds (ECO route 8) the partition missed sign-off's slew and clock slew limits and its
+       port rule: 39 pins at 0.47 ns on eight-load nets whose BUFx16f drivers stood about 100 um from their
+       loads, which repair buffers by placement and leaves alone; 148 register clock pins at up to 72.5 ps
+       at TT behind six BUFx2 leaves with 22 registers each, which the ECO holds with the rest of the tree;
+       and five ports that met logic without a buffer (``scan_out[4:7]`` driven by their last flops,
+       ``ul_request`` into an AND gate), since the flow buffers no partition port.
+     - medium
+     - A fourth ECO round steps up each clock leaf whose registers miss 75 ps of slew at SS (the leaves keep
+       their places, and their input nets their wires), buffers each port that meets logic or whose driver
+       misses the slew limit beside its pin, and splits slow nets with several loads half way between driver
+       and loads. Edits made outside the resizer are followed by a fresh estimate and the extraction read
+       again (EST-0104 otherwise). ECO route 9 reads +6.8 ps and +10.0 ps with 10 slew pins left (the new
+       input nets of two port buffers and one eight-load net); a fifth round splits those.
+     - ECO routes 9 and 10 (runs/ldpc_partition/route.rst), sign-off ``electrical`` and ``clocks`` of the
+       partition
+   * - L21
+     - At the top, the status-send clock gate of the ring control clocks 257 registers spread along the
+       spine, and the tree stage's slew repair put three long-wire buffers (BUFx16f and BUFx24) on its branch
+       to the registers at x = 220 um, about 480 um from the gate. On run t13's extraction those registers
+       (the ring control's ``snapshot``) are clocked at 1,496 ps at SS against about 875 ps for their launch
+       registers, which gives -463.3 ps of hold on the scan steps into them; the ring clock's ``mirror``
+       registers show the same on a branch of their own.
+     - high
+     - Open. The fix belongs in the tree stage: a clone of the gate beside each group of its registers, so
+       that no gated branch crosses the spine behind repair buffers (a gate cloned per tap, as the
+       partition's clock plan has it). Until then the top's ECO pads these hold paths with delay cells.
+     - run t13 (runs/ldpc_decoder/closure.rst)
+

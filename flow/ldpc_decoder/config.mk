@@ -109,12 +109,17 @@ ECO_CLOCK_BALANCE = 0
 ECO_ALLOW_SLVT = 1
 # Detailed-route attempts of the ECO route, each after clearing the nets whose pins had no access point
 ECO_ROUTE_ATTEMPTS = 6
+# Setup repair in the ECO removes no buffer (flow/lib/eco_cells.tcl): on run t13 a removal stopped on
+# GRT-0703
+ECO_KEEP_BUFFERS = 1
 # The ECO splits each net whose loads miss the slew limit on the extracted wires with a buffer half way
 # between its driver and its loads, and buffers each port that meets a cell other than a buffer or an
 # inverter beside its pin (flow/lib/eco_cells.tcl), as the partition's fourth round does
 ECO_SPLIT_FROM_ROUND = 1
 ECO_SPLIT_FANOUT_FROM_ROUND = 1
 ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_L
+# Split buffers that would fall inside a partition go just outside its nearest edge (flow/lib/eco_cells.tcl)
+ECO_SPLIT_OUTSIDE_MACROS = 1
 ECO_PORT_BUFFER_FROM_ROUND = 1
 ECO_PORT_BUFFER = BUFx4f_ASAP7_75t_L
 # From this ECO round on, each clock leaf buffer whose sinks miss ECO_CLOCK_LEAF_SLEW_PS of slew at SS is

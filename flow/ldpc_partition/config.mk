@@ -78,12 +78,16 @@ ECO_CLOCK_BALANCE = 0
 ECO_ALLOW_SLVT = 1
 # Detailed-route attempts of the ECO route, each after clearing the nets whose pins had no access point
 ECO_ROUTE_ATTEMPTS = 6
+# Setup repair in the ECO may remove buffers (flow/lib/eco_cells.tcl)
+ECO_KEEP_BUFFERS = 0
 # From this ECO round on, each one-load net whose load misses the slew limit on the extracted wires gets a
 # buffer half way between its pins (flow/lib/eco_cells.tcl); 0 for none. From ECO_SPLIT_FANOUT_FROM_ROUND
 # on, so do nets with several loads, half way between the driver and the loads' centre.
 ECO_SPLIT_FROM_ROUND = 3
 ECO_SPLIT_FANOUT_FROM_ROUND = 4
 ECO_SPLIT_BUFFER = BUFx4f_ASAP7_75t_L
+# Split buffers that fall inside an SRAM are left to the legalizer (flow/lib/eco_cells.tcl)
+ECO_SPLIT_OUTSIDE_MACROS = 0
 # From this ECO round on, a port that meets a cell other than a buffer or an inverter, or an output whose
 # driver misses the slew limit, gets a buffer beside its pin (flow/lib/eco_cells.tcl); 0 for none
 ECO_PORT_BUFFER_FROM_ROUND = 4

@@ -306,6 +306,21 @@ proc buffer_ports {buffer_name} {
 proc split_slow_nets {buffer fanout} {
   set split 0
   set nets [dict create]
+  # Hard macros (with ECO_SPLIT_OUTSIDE_MACROS): a point inside one moves just outside its nearest edge. At
+  # the top, where the partitions cover most of the die and block every routing layer, points half way along
+  # nets that cross a partition fell inside it, and the resizer's incremental global route then found no
+  # route to the buffer's pins (GRT-0703). The partition's SRAMs leave the upper layers open, and the
+  # legalizer moved the buffers of its rounds 3 and 4 that fell inside them (4 of 7) to their edges.
+  set block [ord::get_db_block]
+  set macros {}
+  if {$::env(ECO_SPLIT_OUTSIDE_MACROS)} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        lappend macros [$inst getBBox]
+      }
+    }
+  }
+  set step [ord::microns_to_dbu 1.0]
   foreach name [slew_violators slow_nets] {
     set pins [get_pins -quiet $name]
     if {[llength $pins] != 1} {
@@ -340,12 +355,25 @@ proc split_slow_nets {buffer fanout} {
     if {$driver eq ""} {
       continue
     }
-    set x [ord::dbu_to_microns [expr {($loads * ([$driver xMin] + [$driver xMax]) + $load_x) / (4 * $loads)}]]
-    set y [ord::dbu_to_microns [expr {($loads * ([$driver yMin] + [$driver yMax]) + $load_y) / (4 * $loads)}]]
+    set x [expr {($loads * ([$driver xMin] + [$driver xMax]) + $load_x) / (4 * $loads)}]
+    set y [expr {($loads * ([$driver yMin] + [$driver yMax]) + $load_y) / (4 * $loads)}]
+    foreach box $macros {
+      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+        set moves [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+          [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+          [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+          [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+        lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+        break
+      }
+    }
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
     dict set nets [$net getName] 1
     # The buffer and its net are named here: without names the command crashed in the name uniquifier
     incr split
-    insert_buffer -buffer_cell $buffer -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] -location [list $x $y] \
+    # The net is found through its load pin: at the top, names with escaped brackets were not found by name
+    insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pins] -location [list $x $y] \
       -buffer_name split_[lindex [eco_names] 0]_$split -net_name split_net_[lindex [eco_names] 0]_$split
   }
   return $split
@@ -373,7 +401,14 @@ if {$::env(ECO_SPLIT_FROM_ROUND) > 0 && $round >= $::env(ECO_SPLIT_FROM_ROUND)} 
 }
 repair_design
 report_electrical ${eco}_after_design_repair
-repair_timing -setup -repair_tns 100
+# With ECO_KEEP_BUFFERS, setup repair removes no buffer: removing one merges its two nets' global routes,
+# and on the top's run t13 the merge stopped on a net without a route to its pin (GRT-0703), since the nets
+# that this stage adds or changes have no global route until its end.
+if {$::env(ECO_KEEP_BUFFERS)} {
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal
+} else {
+  repair_timing -setup -repair_tns 100
+}
 report_slack ${eco}_after_setup_repair
 pad_scan_inputs $::env(HOLD_MARGIN_PS) $::env(SCAN_HOLD_BUFFER) $::env(SCAN_HOLD_STEP_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)

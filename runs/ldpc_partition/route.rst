@@ -568,3 +568,33 @@ ECO route 8 (run p17, round 3)     -1.7          +9.7          39
 
 One endpoint misses setup, by 1.7 ps; the next reads +3.3 ps. The slew misses are left on 39 pins. The
 partition's sign-off run 10 is on this route (runs/ldpc_partition/signoff.rst).
+
+ECO route 9 (run p18, the fourth ECO round)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off run 10 left three classes open on ECO route 8: 39 slew pins on eight-load nets whose BUFx16f
+drivers stood about 100 um from their loads (0.47 ns at SS), five ports without a buffer (``scan_out[4:7]``
+driven by their last flops, ``ul_request`` into an AND gate) and 148 register clock pins over 60 ps at TT
+behind six BUFx2 leaves with 22 registers each (72.5 ps; 101.5 ps at SS). The fourth round (commit
+``11bef2f``; build folder p18, 6 threads, on ECO route 8's database and SPEF) first steps up each clock
+leaf whose registers miss 75 ps of slew at SS (10 leaves, BUFx2 to BUFx3; the leaves keep their places, so
+their input nets keep their wires), buffers each port that meets logic or whose driver misses the slew
+limit beside its pin (12 ports: the five above and seven outputs driven over about 83 um by unsized
+inverters), and splits slow nets with several loads half way between driver and loads (4 nets). These
+edits of the database left the parasitics estimate out of step, and the first try stopped on EST-0104 in
+the next buffer command; the stage now estimates again and reads the extraction over the estimate after
+them. The round added 27 cells and resized 11, read +6.4 ps and +10.0 ps on its estimate with no slew
+miss, and routed 10 clock nets again (the stepped-up leaves' own nets). The detailed route converged in one
+attempt in 30.9 minutes at 24.0 GB peak, with 0 violations.
+
+=================================  ============  ============  ===========
+Extracted (flow's final report)    Setup (ps)    Hold (ps)     Slew pins
+=================================  ============  ============  ===========
+ECO route 8 (run p17, round 3)     -1.7          +9.7          39
+ECO route 9 (run p18, round 4)     +6.8          +10.0         10
+=================================  ============  ============  ===========
+
+Setup and hold are met in the flow's final report (SS and FF). Ten slew pins remain at SS: the new input
+nets of two port buffers (``ul_data[98]`` and ``ul_data[119]``, up to 0.41 ns, where the inverters now drive
+the long wire to the buffer) and one eight-load net at 0.36 ns.
+
