@@ -639,3 +639,33 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - not routed
      - not read
      - ldpc_decoder/closure.rst
+   * - ECO route 9
+     - ldpc_partition
+     - fourth ECO round on ECO route 8 (run p18): 12 ports buffered, 4 nets split, 10 clock leaves stepped up; routed clean in 30.9 minutes
+     - +6.8
+     - 0
+     - +10.0
+     - n/a
+     - 0
+     - not read
+     - ldpc_partition/route.rst
+   * - ECO route 10
+     - ldpc_partition
+     - fifth ECO round on ECO route 9 (run p19, renamed as p19r): 3 nets split; routed clean in 30.1 minutes; sign-off runs 11 and 12
+     - +6.4
+     - 0
+     - +9.6
+     - n/a
+     - 0
+     - 17,637 (sign-off run 11)
+     - ldpc_partition/route.rst
+   * - detailed route t13
+     - ldpc_decoder
+     - run t13's global route routed in detail (94.8 minutes, 16.1 GB), 0 violations; extracted in the flow's view; its ECO was stopped in its global route
+     - -369.7
+     - -319,002
+     - -463.3
+     - n/a
+     - 0
+     - not read
+     - ldpc_decoder/closure.rst

@@ -26,15 +26,14 @@ ldpc_partition,bench_iteration_cycles,420
 ldpc_partition,bench_load_cycles,756
 ldpc_partition,bench_virus_end_ns,46099.5
 ldpc_partition,bench_virus_start_ns,6513.5
-ldpc_partition,cell_area_um2,17633.5
+ldpc_partition,cell_area_um2,17637
 ldpc_partition,core_area_um2,57583.8
 ldpc_partition,die_area_um2,59685.2
 ldpc_partition,excepted_endpoints,8
 ldpc_partition,exceptions,3
-ldpc_partition,hold_slack_ns,0.0097
+ldpc_partition,hold_slack_ns,0.009647
 ldpc_partition,period_ns,1
-ldpc_partition,power_mw,124.176
-ldpc_partition,setup_slack_ns,-0.001677
+ldpc_partition,setup_slack_ns,0.006396
 ldpc_partition,synth_cells,106569
 ldpc_partition,timed_endpoints,101810
-ldpc_partition,wire_length_um,1.27718e+06
+ldpc_partition,wire_length_um,1.27691e+06

@@ -101,9 +101,10 @@ ECO_CLOCK_LEAF_SLEW_PS = 75
 # ECO rounds: the first on the detailed route, each later one on the round before's route and extraction
 # (the fill stage reads the last round's database). On run p13's route the first round read -214.6 ps
 # extracted, the second -135.4 ps and the third, which splits the slow one-load nets, -1.7 ps, with hold
-# met after each (ECO routes 6 to 8). The fourth buffers the bare ports and splits the slow nets with
-# several loads.
-ECO_ROUNDS = 4
+# met after each (ECO routes 6 to 8). The fourth buffers the bare ports, splits the slow nets with several
+# loads and steps up the slow clock leaves (+6.8 ps, 10 slew pins, ECO route 9); the fifth splits the nets
+# that the fourth left slow (+6.4 ps and +9.6 ps, no slew pin, ECO route 10).
+ECO_ROUNDS = 5
 
 # Routing
 # Global routing stops after three congestion iterations. Its extra iterations

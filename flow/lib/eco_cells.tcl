@@ -273,7 +273,8 @@ proc buffer_ports {buffer_name} {
     }
     set x [expr {min(max($x - $width / 2, [$core xMin]), [$core xMax] - $width)}]
     set y [expr {min(max($y - $height / 2, [$core yMin]), [$core yMax] - $height)}]
-    set name [lindex [eco_names] 0]_port_$added
+    # The name starts with a letter: the written netlist does not escape a name that starts with a digit
+    set name port_[lindex [eco_names] 0]_$added
     set inner [odb::dbNet_create $block ${name}_net]
     foreach iterm $iterms {
       $iterm disconnect

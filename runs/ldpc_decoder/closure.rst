@@ -629,3 +629,43 @@ merge bus. The trunk reaches the partition pins at 445.1 to 475.7 ps at SS on th
 (311.5 to 314.2 ps after the clock tree, against 265 ps), and the top's registers lie up to 427.7 ps from
 the latency that they are balanced to, which is where the hold misses come from. Run t13 was not routed in
 detail in this session.
+
+Run t13: detailed route and a first ECO round
+---------------------------------------------
+
+Run t13's global route was routed in detail (build folder t13, 6 threads, flow of commit ``c79d011``) in
+94.8 minutes at 16.1 GB peak, from 57,144 violations after the first pass (run t10: 37,929) to none. Its
+extraction, in the flow's view at SS with the partition views of run p18 (ECO round 4 of the partition,
+whose abstract is identical to run p13's), read setup -369.7 ps, hold -463.3 ps and 3,144 slew pins.
+
+The worst setup paths run from the load FIFOs' read pointers into ``ld_data`` (each pointer bit selects
+hundreds of entries across the spine) and from the sequencer's ``iterations_run`` into ``needed``. The hold
+misses are a clock fault (review L21): the ring control's ``status_send`` clock gate feeds 257 registers
+spread along the spine, and the tree stage's slew repair put three long-wire buffers on its branch to the
+``snapshot`` registers at x = 220 um, 480 um from the gate, so that those registers are clocked at 1,496 ps
+against 875 ps for the registers that launch their scan steps. The ring clock's ``mirror`` registers show
+the same on a branch of their own (983 ps against 593 ps).
+
+The ECO round with the partition's new steps (port buffers, slow nets split, clock leaves stepped up) first
+stopped on a net lookup by name (RSZ-3001) and then twice on GRT-0703 in setup repair: removing a buffer
+merges two nets' global routes, and the nets that the stage had just added or changed have none. With the
+split buffers kept outside the partitions and setup repair keeping buffers (``ECO_KEEP_BUFFERS``,
+``ECO_SPLIT_OUTSIDE_MACROS``), the third try buffered 34 ports, split 1,577 slow nets and stepped up 2
+leaves, and its repair read:
+
+===================================  ============  ============  =====================================
+ECO stage, run t13 (estimate)        Setup (ps)    Hold (ps)     Note
+===================================  ============  ============  =====================================
+before (extracted)                   -369.7        -463.3        3,144 slew pins
+after slew and setup repair          -50.2                       52 slew pins left
+after hold repair                    -638.4        -0.8          7,480 scan pads, 6,913 hold buffers
+===================================  ============  ============  =====================================
+
+The -638.4 ps after hold repair is on scan steps into the late ``snapshot`` registers, padded by about
+600 ps at FF, which the flow's mode times at 1 GHz; sign-off's shift mode times them at its 10 ns shift
+period and its func mode drops them. The padding itself is the cost of the clock fault above. The stage
+then had 83,074 nets to route again (those of 22,124 changed cells, of 48,578 cells beside them and every
+scan net); its incremental global route had not finished after 65 minutes and was stopped, since its
+detailed route (about 70 minutes more) and finish would not have ended inside this session. Run t13n below
+is run t13's route without the ECO.
+

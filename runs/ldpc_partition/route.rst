@@ -598,3 +598,21 @@ Setup and hold are met in the flow's final report (SS and FF). Ten slew pins rem
 nets of two port buffers (``ul_data[98]`` and ``ul_data[119]``, up to 0.41 ns, where the inverters now drive
 the long wire to the buffer) and one eight-load net at 0.36 ns.
 
+ECO route 10 (run p19, the fifth ECO round)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fifth round (``ECO_ROUNDS = 5``; build folder p19, 6 threads, on ECO route 9's database and SPEF, with
+the stage of commit ``11bef2f`` and the net lookup of commit ``4d2ac04``, which finds the same nets) found
+no port or clock leaf to change and split the three nets that ECO route 9 left slow. It added 3 cells, read
++6.8 ps and +10.0 ps on its estimate with no slew miss, and routed no clock net again. The detailed route
+converged in one attempt in 30.1 minutes at 23.8 GB peak, with 0 violations.
+
+=================================  ============  ============  ===========
+Extracted (flow's final report)    Setup (ps)    Hold (ps)     Slew pins
+=================================  ============  ============  ===========
+ECO route 9 (run p18, round 4)     +6.8          +10.0         10
+ECO route 10 (run p19, round 5)    +6.4          +9.6          0
+=================================  ============  ============  ===========
+
+The partition's sign-off run 11 is on this route (runs/ldpc_partition/signoff.rst).
+

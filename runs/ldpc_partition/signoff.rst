@@ -220,3 +220,23 @@ output folder was emptied afterwards by an ``--only ir`` run started into the sa
 its reports are gone; the verdicts and figures above come from its console log and runs/signoff.csv, and
 the ir check's own drop figures were not kept. Not run on this route: the views' comparison with flat
 timing.
+
+Run 11: five ECO rounds, names the netlist could not carry
+-----------------------------------------------------------
+
+``signoff run signoff/ldpc_partition.toml --record``, 8 jobs, 40 minutes, judged run p19: run p13's route
+with five ECO rounds (ECO routes 6 to 10, runs/ldpc_partition/route.rst), filled and extracted (build
+folder p19, flow of commit ``4d2ac04`` with ``ECO_ROUNDS = 5``). Its verdict is SIGNOFF FAIL. The fourth
+round had named its port buffers and their nets ``5_2_eco4_port_K``; the written netlist does not escape a
+name that starts with a digit, so Yosys stopped on line 117,744 of the final netlist and rtl, structure,
+crossings, equiv, power, ir and gatesim's gate-level build could not run. Every check that reads the layout
+and the parasitics ran: slack, clocks and electrical found nothing under their pending rows (setup +6.4 ps
+and hold +9.6 ps in runs/signoff.csv), and routing, drc, lvs, macros, corners, parasitics, sdc, constrained,
+mutants and the rest passed. Those three pending rows are removed.
+
+The ECO stage now names the buffers ``port_5_2_ecoN_K`` (commit below), and ``scripts/eco_port_rename.tcl``
+gave run p19's ECO database the same names (12 cells and 12 nets) before fill, final, GDS and views were
+made again from it (build folder p19r). Run p19r is run p19 with those names; a rebuild names them at the
+ECO stage, and whether the placer and routers then take exactly the same steps, which do not read names as
+far as the flow knows, has not been checked by a second build.
+

@@ -8,7 +8,7 @@ The block is a top level, `ldpc_decoder`, with a horizontal spine and six copies
 
 ![ldpc_decoder, run t10: metal layers M1 to M7 from its GDS, the spine between two rows of three partitions](runs/ldpc_decoder/route_t10.png)
 
-![ldpc_partition, run p17: metal layers M1 to M6 from its GDS, the SRAM columns along the south edge](runs/ldpc_partition/route_p17.png)
+![ldpc_partition, run p19r: metal layers M1 to M6 from its GDS, the SRAM columns along the south edge](runs/ldpc_partition/route_p19r.png)
 
 The pictures are the top's GDS of run t10 (metal layers M1 to M7, routed without its ECO), with the spine
 between the two rows of partitions, and the partition's GDS of sign-off run 10 (M1 to M6, run p17, by
