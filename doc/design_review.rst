@@ -428,9 +428,9 @@ cause and judged at placement or global route before the next detailed route.
        misses the slew limit beside its pin, and splits slow nets with several loads half way between driver
        and loads. Edits made outside the resizer are followed by a fresh estimate and the extraction read
        again (EST-0104 otherwise). ECO route 9 reads +6.8 ps and +10.0 ps with 10 slew pins left (the new
-       input nets of two port buffers and one eight-load net); a fifth round splits those.
-     - ECO routes 9 and 10 (runs/ldpc_partition/route.rst), sign-off ``electrical`` and ``clocks`` of the
-       partition
+       input nets of two port buffers and one eight-load net); a fifth round splits those, and ECO route 10
+       reads +6.4 ps and +9.6 ps with none. Sign-off run 12 on it passes (SIGNOFF PASS).
+     - ECO routes 9 and 10 (runs/ldpc_partition/route.rst), the partition's sign-off run 12
    * - L21
      - At the top, the status-send clock gate of the ring control clocks 257 registers spread along the
        spine, and the tree stage's slew repair put three long-wire buffers (BUFx16f and BUFx24) on its branch

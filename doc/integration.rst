@@ -406,10 +406,10 @@ count the port budgets from different mean arrivals.
 Open items
 ----------
 
-The block is not signed off. The last whole sign-off runs are the partition's run 10 (25 checks pass,
-ir among them, with slack, electrical and clocks open, on run p17 after three ECO rounds) and the top's run
-3 on its old ECO database (20 checks pass). The top's latest route is run t10 (without its ECO), read with run p13's
-partition views, and its checks so far ran with ``--only``. The items below are those of the project's
+The block is not signed off. The partition is: its sign-off run 12 ends SIGNOFF PASS on run p19r (five
+ECO rounds), and its views in build/p19r are the ones to integrate. The top's last whole sign-off run is its
+run 3 on its old ECO database (20 checks pass). The top's latest route is run t13, routed in detail and read
+without its ECO with run p19r's partition views by ``signoff run --only`` (build t13n). The items below are those of the project's
 overview (*Status*) and the sign-off pending list.
 
 .. list-table::
@@ -425,36 +425,41 @@ overview (*Status*) and the sign-off pending list.
        clock checks fail without the ECO. Its LVS passes every item since the top's GDS is merged with its
        via cells renamed (review L17). The RTL now has one merge bus copy per column and one reset
        register per partition (review L16); with the copies beside their pins, run t13 routes globally without
-       overflow (review L19) and has not been routed in detail.
+       overflow (review L19) and in detail without a violation; run t13's netlist has not been through the
+       equivalence, crossing and gate-level checks.
      - *Gavle-LDPC design review*, *Gate-level findings*
    * - partition clock
-     - 245.0 to 374.2 ps and 129.2 ps of skew against 290 ps and 50 ps, SRAM lead up to 71.9 ps against
-       25 ps, on run p17 (run p13 without the ECO: 244.9 to 372.3 ps, 127.4 ps; route 8: 245.3 to 444.4 ps,
-       199.1 ps). The port registers lie within 47.9 ps of their mean (sign-off run 8, pass). The 290 ps also needs fewer or faster stages.
+     - 245.0 to 374.5 ps and 129.5 ps of skew against 290 ps and 50 ps, SRAM lead up to 71.5 ps against
+       25 ps, on run p19r (route 8: 245.3 to 444.4 ps, 199.1 ps). Sign-off's clocks check passes: the port
+       registers lie within 48.2 ps of their mean at SS and no register clock pin exceeds 52.5 ps of slew
+       at TT (sign-off run 12). The 290 ps also needs fewer or faster stages.
      - *Clock tree of ldpc_partition*
    * - clock across the block
      - 627.5 to 945.5 ps and 318.0 ps of skew against 595 ps and 100 ps, on the old trees.
      - *Timing, clock and power checks*
    * - partition setup and hold
-     - Sign-off run 10, on run p17 (three ECO rounds): setup -1.7 ps at SS on one endpoint, met at TT and
-       FF; hold met at every corner. Without the ECO (sign-off run 8) setup read -65.4 ps and hold -15.8 ps
-       (review L10).
+     - Met: sign-off run 12, on run p19r (five ECO rounds), setup +6.4 ps at SS, hold +25.1 ps at SS and
+       +16.3 ps at TT. Without the ECO (sign-off run 8) setup read -65.4 ps and hold -15.8 ps (reviews L10,
+       L20).
      - *Routing of ldpc_partition*
    * - partition slew
-     - 39 pins over the slew limit at SS (worst 0.47 ns), 24 at TT and FF, and 5 ports without a buffer in
-       sign-off run 10 (392 at SS in run 8, without the ECO).
+     - Met: no pin over the slew or capacitance limits and a buffer at every port in sign-off run 12 (392
+       slew pins at SS in run 8, without the ECO).
      - *Sign-off of ldpc_partition*
    * - top setup and hold
-     - Run t10 without the ECO, with run p13's views: setup -260.9 ps at SS on the merge bus into the
-       partitions, -4.5 ps at TT, hold -118.3 ps at FF on scan chain steps; flat setup -507.0 ps at SS. Its ECO route with kept wires came back at -401.6 ps of
-       setup and -32.2 ps of hold, one rerouted net having run a long detour.
+     - Run t13 without the ECO, with run p19r's views: setup -369.7 ps at SS (load FIFO read pointers into
+       ``ld_data``), -19.2 ps at FF; hold -463.3 ps at SS to -452.5 ps at FF on scan steps into the ring
+       control's snapshot, whose clock branch runs across the spine behind three long-wire buffers (review
+       L21); flat func setup -375.0 ps and hold -463.3 ps at SS. Its ECO round was stopped in its global
+       route.
      - *Trunk, load bus and scan inputs of ldpc_decoder*
    * - top clock slew
      - 22 clock pins over the 60 ps slew limit at TT on run t10 (worst 146.4 ps), with the spread leaf
        nets split into register groups.
      - *Trunk, load bus and scan inputs of ldpc_decoder*
    * - top electrical
-     - 1,432 pins over the slew limit at SS, 142 at TT and 93 at FF on run t10 without the ECO.
+     - 3,124 pins over the slew limit at SS, 463 at TT and 410 at FF on run t13 without the ECO, and 34
+       ports without a buffer.
      - *Sign-off of ldpc_decoder*
    * - static drop
      - The top's sign-off figure is a tool fault, and ``make ir-spread`` stands in for it. On run t9's

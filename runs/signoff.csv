@@ -33,6 +33,7 @@ ldpc_partition,excepted_endpoints,8
 ldpc_partition,exceptions,3
 ldpc_partition,hold_slack_ns,0.009647
 ldpc_partition,period_ns,1
+ldpc_partition,power_mw,124.17
 ldpc_partition,setup_slack_ns,0.006396
 ldpc_partition,synth_cells,106569
 ldpc_partition,timed_endpoints,101810

@@ -240,3 +240,36 @@ made again from it (build folder p19r). Run p19r is run p19 with those names; a 
 ECO stage, and whether the placer and routers then take exactly the same steps, which do not read names as
 far as the flow knows, has not been checked by a second build.
 
+Run 12: SIGNOFF PASS
+--------------------
+
+``signoff run signoff/ldpc_partition.toml --record``, 10 jobs, 37 minutes, judged run p19r: run p13's
+route with five ECO rounds (ECO routes 6 to 10), the port buffers renamed, filled, extracted and streamed
+(build folder p19r, flow of commit ``2b3d35b``). Its verdict is **SIGNOFF PASS**: 28 checks pass and frozen,
+antenna, rebuilt, levels, faults and record have nothing to judge. Excerpts of its report
+(build/signoff/ldpc_partition/report.json):
+
+===========  ==========================================================================================
+Check        Result
+===========  ==========================================================================================
+slack        setup +6.4 ps at SS (``u_writes.g_read_select[2].select[0]`` into ``u_posterior_1``'s
+             write data), +198.7 ps at TT; hold +25.1 ps at SS and +16.3 ps at TT; outputs +212.5 ps
+             (setup) and +58.6 ps (hold) at SS
+electrical   no pin over the slew or capacitance limits at any corner (worst 0.3198 ns at SS against
+             0.32 ns); every port has a buffer
+clocks       register clock pins at most 52.5 ps of slew at TT (0 of 23,608 over 60 ps); port registers
+             within 48.2 ps (SS), 41.3 ps (TT) and 38.4 ps (FF) of their mean, 0 of 2,131 over 50 ps
+ir           0.476% on VDD (at ``clktap_tree_1011``) and 0.498% on VSS against 0.6%
+power        124.2 mW at TT on the workload run (83.4 mW of it in the SRAMs, as their Liberty states)
+drc          passes on 125 of the die's 621 windows (the check's own sample)
+mutants      76.7% by the design's own bench alone, which binds at a release; passes with the
+             partition's own testbench as an extra bench
+gatesim      8 of 8
+===========  ==========================================================================================
+
+``make clock-insertion LEVEL=partition`` on the same route (build/sta_p19r) still fails the plan's own
+budget: every sink 245.0 to 374.5 ps from the pin at SS (skew 129.5 ps) and 167.7 to 279.4 ps at FF (111.7
+ps) against 290 ps and 50 ps, and SRAMs leading their launch flops by up to 71.5 ps against 25 ps. Sign-off
+holds the partition to its port registers' skew, which passes; the budget of the specification stays open
+in signoff/pending. Not run on this route: the views' comparison with flat timing (``make handoff``).
+

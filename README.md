@@ -11,7 +11,7 @@ The block is a top level, `ldpc_decoder`, with a horizontal spine and six copies
 ![ldpc_partition, run p19r: metal layers M1 to M6 from its GDS, the SRAM columns along the south edge](runs/ldpc_partition/route_p19r.png)
 
 The pictures are the top's GDS of run t10 (metal layers M1 to M7, routed without its ECO), with the spine
-between the two rows of partitions, and the partition's GDS of sign-off run 10 (M1 to M6, run p17, by
+between the two rows of partitions, and the partition's GDS of sign-off run 12 (M1 to M6, run p19r, by
 `make partition-picture`),
 with the 12 SRAMs along its south edge and its pins along its north edge. The partition's clock tree is
 pictured in runs/ldpc_partition/clock_tree.png, and the drop maps of the partition's sign-off runs 6 and 7
@@ -25,26 +25,44 @@ that `make handoff` collects, is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off runs, recorded in runs/signoff.csv, are:
+**The partition `ldpc_partition` is signed off: its sign-off run 12 ends SIGNOFF PASS** (28 checks pass;
+runs/ldpc_partition/signoff.rst, recorded in runs/signoff.csv). It judged run p19r: the clock tree of route
+8, two repair rounds on global routes, a global and a detailed route (run p13) and five ECO rounds (ECO
+routes 6 to 10). Setup is +6.4 ps at SS and hold +25.1 ps at SS and +16.3 ps at TT, no pin misses a slew or
+capacitance limit, every port has a buffer, register clock pins reach at most 52.5 ps of slew at TT, the
+drop is 0.476% (VDD) and 0.498% (VSS) against 0.6%, and the power is 124.2 mW at TT. The specification's
+own clock budget for the partition (290 ps of insertion, 50 ps of skew, SRAMs within 25 ps of their launch
+flops) is still missed (`make clock-insertion`, below).
 
-- the partition's run 10 (runs/ldpc_partition/signoff.rst), on run p17: route 8's clock tree, two repair
-  rounds on global routes, a global and a detailed route (run p13), then three ECO rounds (ECO routes 6 to
-  8). 25 checks pass, among them routing, drc, lvs, ir,
-  gatesim (8 of 8), equiv, macros, power (124.2 mW) and mutants (with the partition's own testbench as an
-  extra bench); slack, clocks and electrical stay open, and the verdict reads SIGNOFF OPEN. Setup misses by 1.7 ps at SS on one of 49,909
-  endpoints and hold is met at every corner; 39 pins miss the slew limit at SS (worst 0.47 ns), 148 clock
-  pins exceed 60 ps of slew at TT, and five outputs meet logic without a buffer. Run 9, on the same route
-  after two ECO rounds, was not recorded (runs/ldpc_partition/signoff.rst).
-- the top's run 3 (runs/ldpc_decoder/signoff.rst), on its old ECO database, which predates the G1 fix, the
-  load bus copies and both new grids.
-
-The top's latest checks are `signoff run --only` on run t10's route (filled, without the ECO) with the
-partition views of run p13 (build t10m, runs/ldpc_decoder/closure.rst): lvs and macros pass; setup reads
--260.9 ps at SS, hold -118.3 ps at FF. Flat timing on the same pair reads func setup -507.0 ps at SS, on
-run t10's merged `mg_data` register into partition 5 (build/sta_t10m). Run t13, with one `mg_data` copy
-per column, routes globally without overflow but has not been routed in detail.
+**The top `ldpc_decoder` is not signed off.** Run t13 (one `mg_data` copy per column beside its pins) is
+routed in detail without a violation, but reads setup -369.7 ps and hold -463.3 ps in the flow's view at SS
+before any ECO. Its hold misses come from a clock fault (review L21): the ring control's status-send gate
+clocks registers along the whole spine through three long-wire buffers, about 620 ps after the registers
+that launch into them. Its ECO round repaired slew and setup to -50.2 ps and hold to -0.8 ps on its
+estimate, but its incremental global route of 83,074 nets had not ended after 65 minutes and was stopped.
+`signoff run --only` on that route without the ECO, filled and merged with run p19r's GDS (build t13n,
+build/signoff/t13n-checks), passes lvs, macros, corners and parasitics and reads setup -369.7 ps at SS
+(load FIFO read pointers into `ld_data`), -142.7 ps at TT and -19.2 ps at FF, hold -463.3 ps at SS to
+-452.5 ps at FF, and 3,124 slew pins at SS; flat timing on the same pair reads func setup -375.0 ps and
+hold -463.3 ps at SS (build/sta_t13n). Its clocks check had not ended when these records were written.
 
 Recent changes and what they gave:
+
+- **Partition ECO rounds 4 and 5 (review L20).** The fourth round steps up each clock leaf whose registers
+  miss 75 ps of slew at SS (10 BUFx2 leaves; their input nets keep their wires), buffers each port that
+  meets logic or whose driver misses the slew limit beside its pin (12 ports), and splits slow nets with
+  several loads half way between driver and loads; the fifth splits the three nets that the fourth left
+  slow. On run p13's route the flow's extracted setup goes -1.7, +6.8 and +6.4 ps after rounds 3 to 5, and
+  the slew misses 39, 10 and 0 (ECO routes 8 to 10, each routed clean in one attempt in about 30 minutes at
+  24 GB). Sign-off run 11 on round 5 could not read the netlist, since the fourth round had named its port
+  buffers with a leading digit; the stage now names them with a letter first, and run p19r is run p19 with
+  its names changed by `scripts/eco_port_rename.tcl` (not rebuilt; a rebuild names them at the ECO stage).
+- **Top ECO.** The top now runs ECO rounds like the partition (`ECO_ROUNDS = 2` set, one round tried), with
+  SLVT allowed, its split buffers kept outside the partitions and setup repair keeping buffers, since
+  removing one stopped on GRT-0703 while the stage's new nets had no global route yet.
+
+Earlier changes, each in its run record and in doc/design_review.rst:
+
 
 - **Partition ECO (review L10).** The ECO stage had never estimated the nets that it adds or changes, so
   repair timed them with no wire; it now estimates them from their placement. Without the clock balance it
@@ -91,7 +109,6 @@ Recent changes and what they gave:
   reads 1.18% and 1.66% on the same grid (runs/ir.rst).
 
 
-Earlier changes, each in its run record and in doc/design_review.rst:
 
 - **Top clock leaves (review L14).** The clock stage splits every leaf net whose registers span more than
   60 um into groups behind their own buffers (run t10: 110 nets into 332 groups); sign-off finds 22
@@ -113,15 +130,17 @@ Earlier changes, each in its run record and in doc/design_review.rst:
 - **Hand-off.** `make handoff` collects the final views of both levels with a manifest, and
   doc/integration.rst is the integration guide.
 
-Figures name their run in runs/ (see runs/runs.rst). The partition's figures come from sign-off run 10 on
-run p17 (flow of commit `abd2345` through run p13's detailed route, built in build folders p10 and p13; ECO
-rounds 1 and 2 with the stage of commit `36db05c` and round 3 with that of commit `d105833`, in build folders
-p15, p16 and p17; `ECO_ROUNDS = 3` is set in commit `a9cb698`), its clock insertion
-figures from `make clock-insertion` on run p17 (build/sta_p17). The top's timing, clock, LVS and macro figures come from run t10 (flow of commit `e6749eb` through
-its detailed route, then fill and final on that route without the ECO), its GDS merged by
-`scripts/top_gds.py` of commit `191e0f0` with run p13's partition GDS and read with run p13's views by
-`signoff run --only` in build/signoff/t10m-timing; runs t11 to t13 from their stage logs (commits `abd2345`,
-`7e962ba`);
+Figures name their run in runs/ (see runs/runs.rst). The partition's figures come from sign-off run 12 on
+run p19r (flow of commit `abd2345` through run p13's detailed route, built in build folders p10 and p13; ECO
+rounds 1 and 2 with the stage of commit `36db05c`, round 3 with that of commit `d105833`, round 4 with that
+of commit `11bef2f` and round 5 with that of commit `2b3d35b`, in build folders p15 to p19; the port buffer
+names of rounds 4 and 5 changed by `scripts/eco_port_rename.tcl` in build folder p19r, which was filled,
+extracted and streamed by the flow of commit `2b3d35b`), its clock insertion figures from `make
+clock-insertion` on run p19r (build/sta_p19r). The top's current figures come from run t13 (flow of commit
+`7e962ba` through its global route, detailed route with that of commit `c79d011`, then fill, final and GDS
+on that route without the ECO with the flow of commit `2b3d35b`, build folder t13n, and the partition
+views and GDS of run p19r), read by `signoff run --only` in build/signoff/t13n-checks and by `make
+flat-timing` in build/sta_t13n; the top's clock figures of run t10 come from build/signoff/t10m-timing;
 the top's G1, scan and drop figures from run t9 (flow of commit `fcfc18b`); its older figures from its run 3
 (flows of commits `259629e` and `92648f1`).
 
@@ -130,13 +149,13 @@ the top's G1, scan and drop figures from run t9 (flow of commit `fcfc18b`); its 
 | iteration at most 420 cycles | 420 cycles (workload, 30 iterations, early termination off) | partition sign-off runs 6 and 7 and top run 3, run `test=workload` | met |
 | decisions bit-exact with the reference model | 16 of 16 bench runs pass at the top, 7 of 7 items at the partition | top `--only bench` on commit `3f50420` and in the CI run of commit `02a551d`; partition run 7 | met |
 | coverage at least 90% of lines and branches | top 3 of 3 items; partition 3 of 3 items (99.1% and 99.0% by the design's own bench) | same | met |
-| mutants at their bars | top 29 of 30 and 18 of 20; partition 86.7% and 85% with its own testbench as an extra bench (76.7% by the design's bench alone, which is all a release counts) | top `--only mutants` on commit `191e0f0`; partition run 8 | met outside a release |
-| gate-level runs from random starts | partition 8 of 8; top 24 of 24 on run t9's netlist | partition run 10; top `--only gatesim` on run t9 | met |
-| setup and hold in both modes at SS, TT and FF | partition (run p17, three ECO rounds) setup -1.7 ps at SS on one endpoint, met at TT and FF; hold met at every corner; top (run t10, no ECO, with run p13's views) setup -260.9 ps at SS, -4.5 ps at TT, met at FF; hold -109.2 ps at SS, -115.0 ps at TT, -118.3 ps at FF | partition run 10; top `--only` in build t10m | open |
-| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition (run p17): port registers within the 50 ps bound (pass), 148 clock pins over 60 ps at TT, worst 72.5 ps (sign-off run 10); every sink 245.0 to 374.2 ps from its pin at SS (skew 129.2 ps; run p13 without the ECO: 244.9 to 372.3 ps, 127.4 ps) and 167.7 to 279.3 ps at FF (111.6 ps), SRAM lead up to 71.9 ps (`make clock-insertion` on run p17, build/sta_p17); top: port registers within 50.9 ps of their mean at SS, 22 clock pins over 60 ps at TT, every sink 659.3 to 1040.7 ps from the block pin at SS (`make clock-insertion LEVEL=top`, run t10 with route 8); trunk to the partition pins 368.8 to 393.6 ps at SS on the global-route estimate, against 265 ps | partition run 10 and build/sta_p17; top run t10 | open |
+| mutants at their bars | top 29 of 30 and 18 of 20; partition passes with its own testbench as an extra bench (76.7% by the design's bench alone, which is all a release counts) | top `--only mutants` on commit `191e0f0`; partition run 12 | met outside a release |
+| gate-level runs from random starts | partition 8 of 8; top 24 of 24 on run t9's netlist | partition run 12; top `--only gatesim` on run t9 | met |
+| setup and hold in both modes at SS, TT and FF | partition (run p19r, five ECO rounds) setup +6.4 ps at SS, hold +25.1 ps at SS and +16.3 ps at TT, met at every corner; top (run t13 without the ECO, with run p19r's views) setup -369.7 ps at SS, -142.7 ps at TT, -19.2 ps at FF; hold -463.3 ps at SS, -458.6 ps at TT, -452.5 ps at FF | partition run 12; top `--only` in build/signoff/t13n-checks | met at the partition; open at the top |
+| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition (run p19r): sign-off's clocks check passes (port registers within 48.2 ps of their mean at SS, clock pins at most 52.5 ps of slew at TT); every sink 245.0 to 374.5 ps from its pin at SS (skew 129.5 ps) and 167.7 to 279.4 ps at FF (111.7 ps), SRAM lead up to 71.5 ps, against the specification's 290 ps, 50 ps and 25 ps (`make clock-insertion` on run p19r, build/sta_p19r); top: port registers within 50.9 ps of their mean at SS, 22 clock pins over 60 ps at TT, every sink 659.3 to 1040.7 ps from the block pin at SS (`make clock-insertion LEVEL=top`, run t10 with route 8); trunk to the partition pins 368.8 to 393.6 ps at SS on the global-route estimate, against 265 ps | partition run 12 and build/sta_p19r; top run t10 | open |
 | SLVT at most 32% of instances | 1.42% of the chip's instances | `make slvt-share` after the top's old ECO | met |
-| LLR input 450 ps, decision output 550 ps, ring 8 ns | constrained; on run t10 one output misses by 18.2 ps at SS (`llr0_ready`), and the top's worst setup paths are spine buses into the partitions | top `--only slack` in build t10m | open |
-| static IR at most 3% at 1.25 x virus load (2.4% combined at the virus load; 1.8% top, 0.6% partition) | partition 0.48% (VDD) and 0.50% (VSS) on run p13 (0.49% and 0.50% on route 8), and within 0.6% again on run p17 (sign-off run 10, whose figures were not kept); top 1.18% and 1.66% on run t9's routed grid by `make ir-spread`; sums 1.67% and 2.16%, and 2.09% and 2.70% at 1.25 times the load | partition runs 7 and 8; top run t9, runs/ir.rst | met by the own check; sign-off's top figure open (tool) |
+| LLR input 450 ps, decision output 550 ps, ring 8 ns | constrained; on run t13 (no ECO) `scan_out[55]` misses its output budget by 267.7 ps at SS | top `--only slack` in build/signoff/t13n-checks | open |
+| static IR at most 3% at 1.25 x virus load (2.4% combined at the virus load; 1.8% top, 0.6% partition) | partition 0.476% (VDD) and 0.498% (VSS) on run p19r (sign-off run 12; 0.48% and 0.50% on run p13); top 1.18% and 1.66% on run t9's routed grid by `make ir-spread`; sums 1.67% and 2.16%, and 2.09% and 2.70% at 1.25 times the load | partition run 12; top run t9, runs/ir.rst | met by the own check; sign-off's top figure open (tool) |
 | partition utilization 52% at RTL freeze | 52.15% counting macros at the floorplan; outline 268.272 x 222.480 um | partition floorplan, `make slvt-share` | met |
 | die 1.5:1, channels at most 10 um | 834.624 x 556.470 um (1.4998) on the partition's outline | top run t9 | met |
 | memory BIST on all 72 SRAMs in the final netlist | 72 of 72 SRAMs tested and each one's fault seen on the ring, on the top's old ECO netlist and the partition's netlist of run 5 | `make gate-bist` after the top's old ECO | met on those netlists |
@@ -146,21 +165,15 @@ the top's G1, scan and drop figures from run t9 (flow of commit `fcfc18b`); its 
 
 Open items, each also in signoff/pending:
 
-- Partition timing and slew: sign-off run 10 reads setup -1.7 ps at SS (one endpoint, from
-  `u_control.p2_token_segment_select[16]` into the phase-2 high rotator) with hold met, and 39 pins over
-  the slew limit at SS (24 at TT and FF). The ECO's third round split the two nets that had carried the
-  second round's misses; one more round on this route has not been run.
-- Partition clocks: 148 register clock pins over 60 ps of slew at TT (worst 72.8 ps); the ECO holds the
-  clock tree, so it does not change them.
-- Partition ports: five outputs (`scan_out[4:7]`, `ul_request`) meet logic without a buffer; the flow does
-  not buffer the partition's ports.
-- The top with one `mg_data` copy per column (run t13) routes globally without overflow, but reads setup
-  -334.8 ps and hold -398.6 ps on its global routes and has not been routed in detail; until it is, the
-  top's figures are run t10's, whose `mg_data` registers stand up to 518 um from partition 5's pins (setup
-  -260.9 ps at SS). The top's hold misses (-118.3 ps at FF on run t10, scan chain steps into the ring
-  control's snapshot, where the top's registers lie up to 427.7 ps from their balance target on run t13),
-  its ECO and its whole sign-off run are open too.
-- The hand-off views and the release run are not made: neither level has a final database.
+- The partition's clock budget of the specification: every sink 245.0 to 374.5 ps from the pin at SS (skew
+  129.5 ps) against 290 ps and 50 ps, SRAMs up to 71.5 ps ahead of their launch flops against 25 ps. The
+  tree is route 8's, which the ECO holds; sign-off's own clocks check passes.
+- The top (run t13) is routed in detail but not repaired: setup -369.7 ps and hold -463.3 ps at SS and 3,124 slew pins by `signoff run --only` (build t13n), func setup -375.0 ps and hold -463.3 ps at SS by flat timing. Its hold misses come from the
+  status-send gate's branch across the spine behind three long-wire buffers (review L21), whose fix belongs
+  in the tree stage (a gate cloned beside each group of its registers); its worst setup paths run from the
+  load FIFOs' read pointers into `ld_data`. Its ECO round repaired them on its estimate but its global
+  route of 83,074 nets did not end in 65 minutes.
+- The hand-off views and the release run are not made: the top has no final database.
 - The top's trunk reaches the partition pins about 100 ps after the 265 ps budget, and every sink of the
   block lies 659.3 to 1040.7 ps from its clock pin at SS on run t10 with route 8 (spread 381.4 ps).
 - The top's IR figure from the sign-off ir check is a tool fault (it feeds each partition's current into
@@ -168,6 +181,8 @@ Open items, each also in signoff/pending:
 - The partition's mutants bar is met only with its own testbench as an extra bench. The top-level testbench
   alone catches 23 of 30, and its seven survivors change nothing at the top's ports, so the release bar needs
   a bench at the partition's pins as the partition's design bench.
+- Run p19r is run p19 with its port buffer names changed on the database; a rebuild names them at the ECO
+  stage, and has not been run to show that it lays them out the same way.
 - The merged and stored check messages keep 6-bit magnitude fields although messages saturate at 31.
 - The two levels' sign-off runs must not run side by side in one checkout: the top's power, ir and levels
   read the partition's report, which a partition run deletes at its start.
