@@ -454,8 +454,8 @@ overview (*Status*) and the sign-off pending list.
        route.
      - *Trunk, load bus and scan inputs of ldpc_decoder*
    * - top clock slew
-     - 22 clock pins over the 60 ps slew limit at TT on run t10 (worst 146.4 ps), with the spread leaf
-       nets split into register groups.
+     - 45 clock pins over the 60 ps slew limit at TT on run t13 without the ECO (worst 252.1 ps; run t10:
+       22, 146.4 ps), and port registers up to 153.5 ps from their mean at SS (8 of 2,466 over 50 ps).
      - *Trunk, load bus and scan inputs of ldpc_decoder*
    * - top electrical
      - 3,124 pins over the slew limit at SS, 463 at TT and 410 at FF on run t13 without the ECO, and 34

@@ -44,7 +44,8 @@ estimate, but its incremental global route of 83,074 nets had not ended after 65
 build/signoff/t13n-checks), passes lvs, macros, corners and parasitics and reads setup -369.7 ps at SS
 (load FIFO read pointers into `ld_data`), -142.7 ps at TT and -19.2 ps at FF, hold -463.3 ps at SS to
 -452.5 ps at FF, and 3,124 slew pins at SS; flat timing on the same pair reads func setup -375.0 ps and
-hold -463.3 ps at SS (build/sta_t13n). Its clocks check had not ended when these records were written.
+hold -463.3 ps at SS (build/sta_t13n). Its clocks check finds 45 register clock pins over 60 ps of
+slew at TT (worst 252.1 ps) and port registers up to 153.5 ps from their mean at SS (8 of 2,466 over 50 ps).
 
 Recent changes and what they gave:
 
