@@ -232,7 +232,10 @@ Load and unload
 
 The two tracks pass through one skew FIFO each (8 beats). The deinterleave pairs beat ``g`` of track 0 with
 beat ``g`` of track 1 into 48 LLRs in codeword order, and three such beats form block column ``c``, which goes
-to partition ``c div 42`` over ``ld_``. A codeword is loaded in 756 cycles at full input rate. The posterior
+to partition ``c div 42`` over ``ld_``. Each FIFO's head is a register that takes the entry at the next read
+position (or the beat being written there), so that it equals the entry at the read pointer in every cycle
+and the load bus copies, up to about 350 um away, are fed from a register rather than from the read
+multiplexer. A codeword is loaded in 756 cycles at full input rate. The posterior
 store holds one codeword, so loading never overlaps decoding; it overlaps the previous codeword's unload, and
 a load beat for an information column is held until the unload has read that column.
 

@@ -103,10 +103,13 @@ Runs
      - stalls of other orders
    * - ``bist``
      - BIST from idle with a codeword offered behind it; a second BIST start raised while a codeword decodes
-       and its decisions are held back
+       and its decisions are held back; a core reset 1,000 cycles after a BIST start (in March C-) and one
+       3,000 cycles after it (in the reload), each followed by a codeword; a last BIST with a codeword behind it
      - STATUS bit 28 set after the start; done 1, running 0 and all 72 fail bits 0; running stays 0 until the
-       codeword's last word is accepted; every codeword bit-exact, so the schedule was reloaded
-     - interface *Commands*; review R7
+       codeword's last word is accepted; every codeword bit-exact, so the schedule was reloaded; LLR inputs
+       not ready just before each reset; after each reset STATUS bit 31, cleared STATUS, CTRL, ORDER and SCHED
+       and BIST captures at their defaults
+     - interface *Commands* and *Resets*; review R7
      - a failing SRAM
    * - ``ring``
      - STATUS after reset; node-select writes; chain lengths; CTRL write; cycles with two and three operations;
@@ -142,11 +145,15 @@ Runs
    * - ``core_reset``
      - core reset in mid-load with track 1 six beats late; in mid-unload after 100 words; between the tracks'
        first beats with track 0 ahead and with track 1 ahead; a codeword offered in the first cycle after a
-       reset; two clean codewords
+       reset; with CTRL at limit 30 and early termination off, the hazard order and one changed schedule
+       entry, a core reset 150 and 2,950 cycles after a codeword's last beat (first and about seventh
+       iteration); two clean codewords
      - cut codewords never come out and no ``dec_last`` follows a cut unload; the next codeword is bit-exact
-       with count 0; ready stays low during reset and the loader
-     - interface *Resets*; review R8 and S1
-     - a reset during BIST
+       with count 0; ready stays low during reset and the loader; after each reset in a decode STATUS bit 31,
+       cleared STATUS, CTRL, ORDER and the SCHED and BIST captures at their defaults; the changed entry reads
+       back whole before and as the default after the resets
+     - interface *Resets* and *Commands*; review R8 and S1
+     - 
    * - ``ring_reset``
      - ring reset in mid-shift; during a BIST; while a CTRL command waits for a decode; both resets together
        and the core reset alone after random beats and ring shifts; the ring reset alone during random ring
@@ -344,8 +351,8 @@ What the bench does not cover
   cycles of random commands against codewords whose load side sees the flags a cycle late), covers it with
   the design's own command acceptances and about 100 ring resets that clear them. It reports 196 errors
   without the wait. It also checks that no command is taken while the executor still runs the same node's
-  previous one, and reports 55 errors when the acceptance ignores ``running``. It fails on the RTL as it
-  stands (*Known misses*).
+  previous one, and reports 55 errors when the acceptance ignores ``running``. It passes on the RTL as it
+  stands.
 
 
 Partition testbench
@@ -433,8 +440,7 @@ top        all eleven                                   99.4% (1,384 of 1,392)  
 partition  four of the top bench, three of its own      99.1% (626 of 632)      98.9% (272 of 275)
 =========  ===========================================  ======================  ==================
 
-The top's figures were measured with the sequencer's hold corrected (see *Known misses*), since the
-coverage check stops at a failing run. With ``workload`` and ``bist`` alone, the partition reached 98.6% of
+The top's figures were measured with the sequencer's hold corrected, which the RTL now has. With ``workload`` and ``bist`` alone, the partition reached 98.6% of
 its lines and 97.7% of its branches, and missed the posterior and ``abs(Q)`` clamps as well.
 
 The points that no run reaches are listed below.
@@ -459,21 +465,10 @@ The points that no run reaches are listed below.
 Known misses
 ------------
 
-The ``hazard`` run fails on the RTL as it stands. In the near-hazard order, layer 6 is not ready at its
-first issue check, and the sequencer checks again four cycles later instead of three. Its start is then
-24 cycles after the previous one, so phase-1 reads of layer 6 and phase-2 reads of layer 1 fall in the same
-cycle, and the partition's port assertion fires. The specification (*Slot and memory pattern*) requires
-starts 20 + 3n cycles apart. With the recheck three cycles after the check, every run passes, both new
-codewords are bit-exact, and the hazard figures become 4,428 stall cycles and 912 cycles an iteration. The
-``heavy_column`` codeword, which runs after it, meets the same short hold between layers 4 and 6.
-
-The ring control testbench and the handshake unit test fail on the RTL as it stands. A ring reset clears
-the core side of the handshakes while the executor may still carry out the command that it had taken, and
-``command_waiting`` falls with the acceptance, so a codeword can start before that command has ended. An
-order command that is being checked when the reset arrives then changes the layer order during the
-codeword, which the interface specification (*Commands*) does not allow. The ring control bench meets this
-in 7 of its 21 ring resets around the start of an order command, in each of its four runs. The handshake
-unit test meets it twice in 200,000 cycles. With ``command_waiting`` also held by ``running``, both pass.
+No run fails on the RTL as it stands. The two misses that this section listed before (the ``hazard`` run's
+recheck four cycles after a held layer, and a ring reset that let a codeword start before a taken order
+command had ended) were fixed in the RTL, and the ``hazard`` run, the ring control testbench and the
+handshake unit test now pass.
 
 Surviving mutants
 -----------------
@@ -556,9 +551,10 @@ why none can.
    * - 20, 98 (control)
      - the write queue's busy flag misses entry 2 (20), or is always 0 (98)
      - Caught in every run of the partition testbench (busy). An iteration makes 126 writes, so its last
-       write sits in entry 2 and is reported after ``hz_busy`` has fallen. The top cannot see either. Its
-       sequencer also waits for the last iteration's syndrome result, or for eight cycles after a cancel,
-       and no run of the top bench fails with the mutant in all six partitions.
+       write sits in entry 2 and is reported after ``hz_busy`` has fallen. At the top the decisions are
+       unchanged and come one cycle early, since the sequencer also waits for the last iteration's syndrome
+       result, or for eight cycles after a cancel. No run of the top bench fails with the mutant in all six
+       partitions.
    * - 3
      - one bit of the phase-1 message select of lane group 1 takes word 0 in the wrong groups; the bit is
        R2 bit 5 of lane 11
@@ -623,9 +619,14 @@ or check of the top bench can catch them:
   only with it.
 - 15 and 16 change an SRAM's read register outside the cycle after a read, and the partition takes read
   data only in that cycle.
-- 20 lowers ``hz_busy`` one write early, which the sequencer's other end conditions cover.
+- 20 lowers ``hz_busy`` one write early. The first decision word then comes one cycle early (1,749
+  instead of 1,750 decode cycles with early termination off, 929 instead of 930 with an early stop, 12,675
+  instead of 12,676 on the virus codewords), with the same data. The specification gives no cycle count for
+  the end of a decode, so no check written from it catches the change.
 
-The partition testbench catches 3, 6 and 20 at the partition's pins. The release bar for the partition is
+The resets in a decode and in a BIST, added to the ``core_reset`` and ``bist`` runs, catch none of the seven:
+each of the twelve survivors was run again with every run of the top bench, and all passed. The partition
+testbench catches 3, 6 and 20 at the partition's pins. The release bar for the partition is
 therefore met only when a bench at its pins counts as the design's bench. The control bar is met by the top
 bench alone.
 

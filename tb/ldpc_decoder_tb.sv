@@ -511,6 +511,7 @@ module ldpc_decoder_tb;
     logic [31:0] status;
     node_values_t preset = '0;
     node_value_t bist;
+    int offsets [2] = '{1000, 3000};
 
     note("BIST from idle, with a codeword offered behind it");
     u_ring.write_node(NODE_BIST, node_value_t'(1));
@@ -545,6 +546,37 @@ module ldpc_decoder_tb;
     u_ring.wait_commands(32'(1) << STATUS_BIST_BUSY, POLLS, status);
     check_bist_result("after deferral");
     wait_done(after);
+
+    // The first reset falls in the March C- run and the second in the reload after it.
+    u_monitor.ready_percent = 100;
+    foreach (offsets[i]) reset_in_bist(offsets[i]);
+
+    note("BIST after the cut runs, with a codeword offered behind it");
+    u_ring.write_node(NODE_BIST, node_value_t'(1));
+    send(CASE_SNR_HIGH, 0, first);
+    u_ring.wait_commands(32'(1) << STATUS_BIST_BUSY, POLLS, status);
+    check_bist_result("after the cut runs");
+    wait_done(first);
+  endtask
+
+  // A core reset cuts a BIST the given number of cycles after its start. It clears the BIST capture, and
+  // the loader writes the default tables over whatever the cut run left in the schedule SRAMs.
+  task automatic reset_in_bist(int offset);
+    int serial;
+
+    note($sformatf("core reset %0d cycles after a BIST start", offset));
+    u_ring.write_node(NODE_BIST, node_value_t'(1));
+    wait_cycles(offset);
+    if (llr0_ready || llr1_ready) fail("LLR input ready just before the core reset, so no BIST or reload was running");
+    core_reset();
+    wait_ring_side();
+    check_reset_report(1, "after a core reset in a BIST");
+    clear_reset_report();
+    check_core_defaults($sformatf("after a core reset %0d cycles into a BIST", offset));
+
+    note("codeword after the reset in the BIST");
+    send(CASE_SNR_HIGH, 3, serial);
+    wait_done(serial);
   endtask
 
   task automatic run_ring();
@@ -760,10 +792,35 @@ module ldpc_decoder_tb;
     wait_all();
   endtask
 
+  // A core reset cuts a codeword the given number of cycles after its last beat, with layers and column
+  // writes in flight. Every default is back afterwards, and the next codeword decodes with them.
+  task automatic reset_in_decode(int offset);
+    int cut;
+    int survivor;
+
+    note($sformatf("core reset %0d cycles into a decode", offset));
+    send(CASE_SNR_LOW, 0, cut);
+    wait_loaded(cut);
+    wait_cycles(offset);
+    if (u_monitor.first_valid_cycle.exists(cut)) abort($sformatf("codeword %0d decoded before the core reset", cut));
+    core_reset();
+    wait_ring_side();
+    check_reset_report(1, "after a core reset in a decode");
+    clear_reset_report();
+    check_core_defaults($sformatf("after a core reset %0d cycles into a decode", offset));
+
+    note("codeword after the reset in the decode");
+    send(CASE_SNR_HIGH, 1, survivor);
+    wait_done(survivor);
+  endtask
+
   task automatic run_core_reset();
     int start;
     int serial;
     int survivor;
+    logic [31:0] entry;
+    logic [31:0] readback;
+    int offsets [2] = '{150, 2950};
 
     note("core reset in mid-load with skewed tracks");
     set_traffic(10, 10, 0, 6, 100);
@@ -810,6 +867,26 @@ module ldpc_decoder_tb;
     core_reset();
     u_track0.paused = 0;
     wait_done(survivor);
+
+    // set values that a core reset must undo, and a SCHED capture that it must clear
+    note("CTRL, ORDER and a schedule entry changed before a decode");
+    set_traffic(0, 0, 0, 0, 100);
+    write_ctrl(30, 0);
+    command(NODE_ORDER, node_value_t'(hazard_order()), STATUS_ORDER_WAITING);
+    entry = schedule_entry(0, 20, 5);
+    entry[31:6] = {18'h2d2d2, 8'((entry[13:6] + 7) % 144)};
+    sched_write(0, 20 * 8 + 5, entry);
+    sched_read(0, 20 * 8 + 5, readback);
+    if (readback !== entry) fail($sformatf("schedule entry reads %08h after writing %08h", readback, entry));
+
+    // The first reset falls in the first iteration and the second seven iterations in.
+    foreach (offsets[i]) reset_in_decode(offsets[i]);
+
+    note("schedule entry after the resets");
+    sched_read(0, 20 * 8 + 5, readback);
+    if (readback[13:0] !== schedule_entry(0, 20, 5)[13:0])
+      fail($sformatf("entry of partition 0 layer 20 slot 5 reads %08h after the resets, expected the default %04h",
+                     readback, schedule_entry(0, 20, 5)[13:0]));
 
     note("clean codewords after the resets");
     set_traffic(5, 5, 2, 0, 90);

@@ -104,6 +104,70 @@ set centre_x [lindex $column_x 1]
 puts [format "clock_tree: spine %.1f to %.1f um, columns at %s um" $spine_bottom $spine_top \
   [join [lmap x $column_x {format %.1f $x}] ", "]]
 
+# nearest_column: the partition column whose clock pins stand nearest to x (microns)
+proc nearest_column {x} {
+  global column_x
+  set column 0
+  for {set other 1} {$other < 3} {incr other} {
+    if {abs($x - [lindex $column_x $other]) < abs($x - [lindex $column_x $column])} {
+      set column $other
+    }
+  }
+  return $column
+}
+
+# Clone each clock gate whose registers lie in more than one column
+# One gate whose registers spread along the spine has one tree over them all, and on run t13 the ring
+# control's status-send gate clocked its registers 480 um away behind three long-wire buffers, about 620 ps
+# after the registers that launch into them (review L21). Each column's registers get a gate of their own,
+# with the same clock, enable and test enable, so that every gated tree is local to one column and is balanced
+# there like the column's other gates. The gate keeps the column with most of its registers.
+set gate_clones 0
+set cloned_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  set by_column [dict create]
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set column [nearest_column [ord::dbu_to_microns $x]]
+    dict lappend by_column $column $iterm
+  }
+  if {[dict size $by_column] < 2} {
+    continue
+  }
+  set columns [lsort -integer -decreasing -index 1 [lmap column [dict keys $by_column] {
+    list $column [llength [dict get $by_column $column]]
+  }]]
+  foreach entry [lrange $columns 1 end] {
+    set column [lindex $entry 0]
+    set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_column$column"]
+    foreach pin {CLK ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net eq "NULL"} {
+        error "clock_tree: clock gate [$inst getName] has no net on $pin"
+      }
+      [$clone findITerm $pin] connect $net
+    }
+    set net [clock_net "[$gated getName]_column$column"]
+    [$clone findITerm GCLK] connect $net
+    foreach iterm [dict get $by_column $column] {
+      move_pin $iterm $net
+    }
+    lassign [[lindex [dict get $by_column $column] 0] getAvgXY] found x y
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr gate_clones
+  }
+  incr cloned_gates
+}
+puts "clock_tree: $cloned_gates clock gates with registers in several columns, $gate_clones clones"
+
 # Move each clock gate to the centre of its registers
 # A gate left beside its enable logic can sit at one end of its registers, and its tree is then late at the
 # far end. The tree builder does the same move when it is free to clone gates. The gates move before the sinks
@@ -154,13 +218,7 @@ foreach iterm [$core_net getITerms] {
     continue
   }
   lassign [$iterm getAvgXY] found x y
-  set x [ord::dbu_to_microns $x]
-  set column 0
-  for {set other 1} {$other < 3} {incr other} {
-    if {abs($x - [lindex $column_x $other]) < abs($x - [lindex $column_x $column])} {
-      set column $other
-    }
-  }
+  set column [nearest_column [ord::dbu_to_microns $x]]
   if {[string match ICG* [$master getName]]} {
     dict lappend gate_sinks $column $iterm
     lappend gates [list $inst $column]

@@ -90,6 +90,8 @@ module ldpc_load (
   end
 
   // skew FIFOs
+  // Their heads come from registers, because the east column's bus copy stands about 350 um from the FIFOs
+  // beside the LLR pins, too far for the read multiplexer and the wire in one cycle (run t13).
   assign llr0_ready = !full0 && !config_busy_copy && !rst;
   assign llr1_ready = !full1 && !config_busy_copy && !rst;
   assign push0 = llr0_valid && llr0_ready;
@@ -97,7 +99,8 @@ module ldpc_load (
 
   ldpc_word_fifo #(
     .DEPTH(8),
-    .WIDTH(BEAT_WIDTH)
+    .WIDTH(BEAT_WIDTH),
+    .HEAD_REGISTER(1'b1)
   ) u_track0_fifo (
     .clk        (clk),
     .rst        (rst),
@@ -113,7 +116,8 @@ module ldpc_load (
 
   ldpc_word_fifo #(
     .DEPTH(8),
-    .WIDTH(BEAT_WIDTH)
+    .WIDTH(BEAT_WIDTH),
+    .HEAD_REGISTER(1'b1)
   ) u_track1_fifo (
     .clk        (clk),
     .rst        (rst),

@@ -1,7 +1,8 @@
 // Word FIFO
 module ldpc_word_fifo #(
   parameter int DEPTH = 8,
-  parameter int WIDTH = 147
+  parameter int WIDTH = 147,
+  parameter bit HEAD_REGISTER = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -64,7 +65,32 @@ module ldpc_word_fifo #(
   end
 
   assign head_valid = (count != '0);
-  assign head_data = entry_data[read_pointer];
+
+  // head
+  // With HEAD_REGISTER the head comes from a register that takes the entry that the read pointer will point
+  // at, so that the read multiplexer ends beside the entries and only a register's output travels to distant
+  // loads. It equals the entry at the read pointer in every cycle after the first reset, the entry being
+  // written included.
+  if (HEAD_REGISTER) begin : g_head_register
+    logic [POINTER_BITS-1:0] next_pointer;
+    logic [WIDTH-1:0]        head;
+
+    assign next_pointer = (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head <= push_data;
+      end else if (pop) begin
+        head <= (push_window && write_pointer == next_pointer) ? push_data : entry_data[next_pointer];
+      end else if (push_window && write_pointer == read_pointer) begin
+        head <= push_data;
+      end
+    end
+
+    assign head_data = head;
+  end else begin : g_head_multiplexer
+    assign head_data = entry_data[read_pointer];
+  end
   assign full = (count == COUNT_BITS'(DEPTH));
 
   // assertion enable
@@ -80,6 +106,7 @@ module ldpc_word_fifo #(
       assert (!(pop && !head_valid));
       assert (!(push && full));
       assert (!push || push_window);
+      assert (!head_valid || head_data == entry_data[read_pointer]);
     end
   end
 
