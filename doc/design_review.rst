@@ -439,8 +439,35 @@ cause and judged at placement or global route before the next detailed route.
        registers, which gives -463.3 ps of hold on the scan steps into them; the ring clock's ``mirror``
        registers show the same on a branch of their own.
      - high
-     - Open. The fix belongs in the tree stage: a clone of the gate beside each group of its registers, so
-       that no gated branch crosses the spine behind repair buffers (a gate cloned per tap, as the
-       partition's clock plan has it). Until then the top's ECO pads these hold paths with delay cells.
-     - run t13 (runs/ldpc_decoder/closure.rst)
+     - The tree stage clones each clock gate whose registers lie in more than one partition column, with the
+       same clock, enable and test enable, and moves each clone's registers to it, so that every gated tree
+       stays inside one column and is balanced there like the column's other gates. Run t14: 15 gates, 20
+       clones; the status-send gate's registers hang on three gates at 719.3 to 721.9 ps against the 713.4 ps
+       target on the placement estimate, and the ring clock's registers spread over 112.7 ps (run t13:
+       204.0 ps). The register taps' own trees still clock registers up to 317 ps apart inside one column
+       (hold -205.2 ps before repair on run t14).
+     - runs t13 and t14 (runs/ldpc_decoder/closure.rst)
+   * - L22
+     - The LLR FIFOs stand beside the LLR pins at the west edge, and their read multiplexer fed the three
+       load bus copies directly, so the east copy's path crossed about 450 um of the spine in the same
+       cycle as the multiplexer (-369.7 ps at SS on run t13's route, review finding on the load bus). Moved
+       to the middle of the spine (run t14), the FIFOs met the load bus but broke the LLR handshake at the
+       west edge (-133.9 ps on ``llr1_ready`` at detailed placement).
+     - high
+     - Each LLR FIFO's head is a register that takes the entry at the next read position, or the beat being
+       written there, so that the copies are fed from a register and the FIFOs stay beside their pins. The
+       head equals the entry at the read pointer in every cycle after the first reset, which an assertion
+       in the FIFO checks, and the bench's cycle figures are unchanged.
+     - runs t14 and t15 (runs/ldpc_decoder/closure.rst)
+   * - L23
+     - The global router puts much of the top's trunk on M2 to M5 although the clock nets are limited to M6
+       and M7: on run t15 the root and column-1 nets run mostly on the lower layers (153 trunk guides off
+       the clock layers in 20 trunk nets), one 139 um stage takes 120 ps against 54 ps on the estimate, and
+       the partition pins arrive at 438.9 to 510.8 ps where the tree stage balanced them at 312 to 314 ps.
+       The registers that the tree stage balanced against the pins then lie up to 195 ps apart across
+       columns, which costs setup on the load control's paths into ``ld_valid`` (-240.8 ps at global route).
+     - high
+     - Open. The trunk must stay on the clock layers, for example routed ahead of the signal nets, or in
+       shorter stages that tolerate a detour, and the taps must be balanced again on the routed trunk.
+     - run t15 (runs/ldpc_decoder/closure.rst)
 

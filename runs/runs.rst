@@ -669,3 +669,23 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - 0
      - not read
      - ldpc_decoder/closure.rst
+   * - placement t14
+     - ldpc_decoder
+     - LLR FIFOs fixed at the middle of the spine; gate clones in the tree stage; stopped in setup repair after the tree
+     - -133.9
+     - -483.4
+     - -205.2 (before repair)
+     - not routed
+     - not routed
+     - not read
+     - ldpc_decoder/closure.rst
+   * - global route t15
+     - ldpc_decoder
+     - registered FIFO heads, gate clones (13 gates, 18 clones); global route without overflow, 3,092,743 um; trunk partly on M2 to M5
+     - -240.8
+     - -52,603
+     - -105.4
+     - 0
+     - not routed
+     - not read
+     - ldpc_decoder/closure.rst
