@@ -408,8 +408,8 @@ Open items
 
 The block is not signed off. The partition is: its sign-off run 12 ends SIGNOFF PASS on run p19r (five
 ECO rounds), and its views in build/p19r are the ones to integrate. The top's last whole sign-off run is its
-run 3 on its old ECO database (20 checks pass). The top's latest route is run t13, routed in detail and read
-without its ECO with run p19r's partition views by ``signoff run --only`` (build t13n). The items below are those of the project's
+run 3 on its old ECO database (20 checks pass). The top's latest route is run t15, routed in detail and read
+without an ECO with run p19r's partition views by ``signoff run --only`` (build t15n). The items below are those of the project's
 overview (*Status*) and the sign-off pending list.
 
 .. list-table::
@@ -424,9 +424,9 @@ overview (*Status*) and the sign-off pending list.
        netlist the equivalence and crossing checks and 24 of 24 gate-level runs pass. Its timing, slew and
        clock checks fail without the ECO. Its LVS passes every item since the top's GDS is merged with its
        via cells renamed (review L17). The RTL now has one merge bus copy per column and one reset
-       register per partition (review L16); with the copies beside their pins, run t13 routes globally without
-       overflow (review L19) and in detail without a violation; run t13's netlist has not been through the
-       equivalence, crossing and gate-level checks.
+       register per partition (review L16), and the LLR FIFOs have registered heads (review L22). On run
+       t15's netlists the equivalence (6 of 6) and crossing (7 of 7) checks and 24 of 24 gate-level runs
+       pass.
      - *Gavle-LDPC design review*, *Gate-level findings*
    * - partition clock
      - 245.0 to 374.5 ps and 129.5 ps of skew against 290 ps and 50 ps, SRAM lead up to 71.5 ps against
@@ -447,19 +447,19 @@ overview (*Status*) and the sign-off pending list.
        slew pins at SS in run 8, without the ECO).
      - *Sign-off of ldpc_partition*
    * - top setup and hold
-     - Run t13 without the ECO, with run p19r's views: setup -369.7 ps at SS (load FIFO read pointers into
-       ``ld_data``), -19.2 ps at FF; hold -463.3 ps at SS to -452.5 ps at FF on scan steps into the ring
-       control's snapshot, whose clock branch runs across the spine behind three long-wire buffers (review
-       L21); flat func setup -375.0 ps and hold -463.3 ps at SS. Its ECO round was stopped in its global
-       route.
+     - Run t15 without an ECO, with run p19r's views: setup -313.0 ps at SS on the load control's paths
+       into ``ld_valid``, met at TT and FF; hold -115.6 ps at SS to -138.6 ps at FF; flat func setup -313.0
+       ps and hold -135.5 ps at SS. The trunk's middle nets run on M2 to M5 on the routes (review L23), so
+       registers that the tree stage balanced lie up to about 200 ps apart. No ECO round has run on it.
      - *Trunk, load bus and scan inputs of ldpc_decoder*
    * - top clock slew
-     - 45 clock pins over the 60 ps slew limit at TT on run t13 without the ECO (worst 252.1 ps; run t10:
-       22, 146.4 ps), and port registers up to 153.5 ps from their mean at SS (8 of 2,466 over 50 ps).
+     - 98 clock pins over the 60 ps slew limit at TT on run t15 without an ECO (worst 133.8 ps; run t13:
+       45, 252.1 ps), and port registers up to 80.7 ps from their mean at SS (2,201 of 2,762 over 50 ps),
+       from the trunk's uneven arrival at the partition pins.
      - *Trunk, load bus and scan inputs of ldpc_decoder*
    * - top electrical
-     - 3,124 pins over the slew limit at SS, 463 at TT and 410 at FF on run t13 without the ECO, and 34
-       ports without a buffer.
+     - 889 pins over the slew limit at SS, 314 at TT and 295 at FF on run t15 without an ECO (run t13:
+       3,124, 463 and 410), and 81 ports without a buffer.
      - *Sign-off of ldpc_decoder*
    * - static drop
      - The top's sign-off figure is a tool fault, and ``make ir-spread`` stands in for it. On run t9's
@@ -469,8 +469,9 @@ overview (*Status*) and the sign-off pending list.
      - Met: sign-off run 8 passes routing and drc on run p13, with the stacked SRAMs 2.16 um apart.
      - *Sign-off of ldpc_partition*
    * - top DRC
-     - 56 M6.W.3 and 54 M7.W.3 markers on the trunk's double-width wires in the old route. The 160 nm rule
-       stopped the global router, so the trunk is now at minimum width; not yet routed or checked.
+     - 56 M6.W.3 and 54 M7.W.3 markers on the trunk's double-width wires in the old route. The trunk is now
+       at minimum width; runs t13 and t15 route in detail without a violation, and sign-off's drc has not
+       been run on them.
      - *Sign-off of ldpc_decoder*
    * - partition mutants
      - The bar is met only with the partition's own testbench as an extra bench. The design's bench alone,

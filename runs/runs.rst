@@ -689,3 +689,13 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - not routed
      - not read
      - ldpc_decoder/closure.rst
+   * - detailed route t15
+     - ldpc_decoder
+     - run t15's global route routed in detail (65.8 minutes on 8 threads, 14.8 GB), 0 violations; filled and streamed without an ECO as build t15n; signoff --only in build/signoff/t15n-checks
+     - -313.0
+     - -58,626
+     - -138.6
+     - n/a
+     - 0
+     - not read
+     - ldpc_decoder/closure.rst

@@ -6,12 +6,12 @@ circulants (36,288-bit codewords, rate 0.917), 48 rows per cycle per partition, 
 The block is a top level, `ldpc_decoder`, with a horizontal spine and six copies of one hardened partition,
 `ldpc_partition`, each holding 12 SRAMs (72 in all).
 
-![ldpc_decoder, run t10: metal layers M1 to M7 from its GDS, the spine between two rows of three partitions](runs/ldpc_decoder/route_t10.png)
+![ldpc_decoder, run t15: metal layers M1 to M7 from its GDS, the spine between two rows of three partitions](runs/ldpc_decoder/route_t15.png)
 
 ![ldpc_partition, run p19r: metal layers M1 to M6 from its GDS, the SRAM columns along the south edge](runs/ldpc_partition/route_p19r.png)
 
-The pictures are the top's GDS of run t10 (metal layers M1 to M7, routed without its ECO), with the spine
-between the two rows of partitions, and the partition's GDS of sign-off run 12 (M1 to M6, run p19r, by
+The pictures are the top's GDS of run t15 (metal layers M1 to M7, routed without an ECO, build t15n,
+`make top-picture`), with the spine between the two rows of partitions, and the partition's GDS of sign-off run 12 (M1 to M6, run p19r, by
 `make partition-picture`),
 with the 12 SRAMs along its south edge and its pins along its north edge. The partition's clock tree is
 pictured in runs/ldpc_partition/clock_tree.png, and the drop maps of the partition's sign-off runs 6 and 7
@@ -34,21 +34,37 @@ drop is 0.476% (VDD) and 0.498% (VSS) against 0.6%, and the power is 124.2 mW at
 own clock budget for the partition (290 ps of insertion, 50 ps of skew, SRAMs within 25 ps of their launch
 flops) is still missed (`make clock-insertion`, below).
 
-**The top `ldpc_decoder` is not signed off.** Run t13 (one `mg_data` copy per column beside its pins) is
-routed in detail without a violation, but reads setup -369.7 ps and hold -463.3 ps in the flow's view at SS
-before any ECO. Its hold misses come from a clock fault (review L21): the ring control's status-send gate
-clocks registers along the whole spine through three long-wire buffers, about 620 ps after the registers
-that launch into them. Its ECO round repaired slew and setup to -50.2 ps and hold to -0.8 ps on its
-estimate, but its incremental global route of 83,074 nets had not ended after 65 minutes and was stopped.
-`signoff run --only` on that route without the ECO, filled and merged with run p19r's GDS (build t13n,
-build/signoff/t13n-checks), passes lvs, macros, corners and parasitics and reads setup -369.7 ps at SS
-(load FIFO read pointers into `ld_data`), -142.7 ps at TT and -19.2 ps at FF, hold -463.3 ps at SS to
--452.5 ps at FF, and 3,124 slew pins at SS; flat timing on the same pair reads func setup -375.0 ps and
-hold -463.3 ps at SS (build/sta_t13n). Its clocks check finds 45 register clock pins over 60 ps of
-slew at TT (worst 252.1 ps) and port registers up to 153.5 ps from their mean at SS (8 of 2,466 over 50 ps).
+**The top `ldpc_decoder` is not signed off.** Run t15 is routed in detail without a violation but has no
+ECO: the flow's final report reads setup -313.0 ps and hold -138.6 ps (run t13: -369.7 ps and -463.3 ps).
+Its worst paths are the load control's paths into the `ld_valid`, `ld_column` and `ld_beat` registers
+beside the partition pins, and the global router's handling of the trunk works against them: it put the
+trunk's middle nets mostly on M2 to M5, so the partition pins arrive 72 ps apart and up to 200 ps later than
+the tree stage balanced them (review L23). `signoff run --only` on that route, filled and
+merged with run p19r's GDS (build t15n, build/signoff/t15n-checks), passes equivalence (6 of 6), crossings
+(7 of 7), gate-level runs (24 of 24), lvs (7 of 7), macros, corners and parasitics, and reads setup -313.0 ps at SS (met
+at TT and FF), hold -115.6 ps at SS to -138.6 ps at FF, 889 slew pins at SS (run t13: 3,124), 81 ports
+without a buffer, port registers up to 80.7 ps from their mean at SS and 98 clock pins over 60 ps at TT.
+Flat timing on the same pair reads func setup -313.0 ps and hold -135.5 ps at SS (build/sta_t15n). No ECO
+round has run on it.
 
 Recent changes and what they gave:
 
+- **Registered LLR FIFO heads (review L22).** Each LLR FIFO's head is a register that takes the entry at
+  the next read position, so the load bus copies take a register's output and the FIFOs stay beside their
+  pins. The bench's cycle figures are unchanged (16 of 16 runs), and an assertion holds the head equal to
+  the entry at the read pointer. Setup at detailed placement went from -145.4 ps (run t13) to -3.1 ps (run
+  t15), and the load bus left the worst paths. Fixing the FIFOs in the middle of the spine instead (run
+  t14) met the load bus but broke the LLR handshake at the west edge (-133.9 ps).
+- **Clock gate clones at the top (review L21).** The tree stage clones each clock gate whose registers lie
+  in more than one partition column. On run t15 the registers lie -47.4 to +80.0 ps from their target
+  after the tree (run t13: -97.0 to +144.8 ps), the ring clock's spread fell from 204.0 to 77.1 ps, hold
+  after the tree from -107.6 to -21.6 ps with 6,034 hold buffers instead of 8,790, and hold after the route
+  from -463.3 to -138.6 ps. Global routing needs a quarter less wire (3.09 against 4.09 million um) and
+  detailed routing took 65.8 minutes on 8 threads at 14.8 GB.
+- **Bench.** The `core_reset` and `bist` runs now reset the core in the middle of a decode and of a BIST
+  and check every default afterwards. They catch none of the partition's seven surviving mutants, which
+  change nothing at the top's ports (doc/verification.rst), so the partition's release bar for mutants
+  stays open.
 - **Partition ECO rounds 4 and 5 (review L20).** The fourth round steps up each clock leaf whose registers
   miss 75 ps of slew at SS (10 BUFx2 leaves; their input nets keep their wires), buffers each port that
   meets logic or whose driver misses the slew limit beside its pin (12 ports), and splits slow nets with
@@ -137,11 +153,11 @@ rounds 1 and 2 with the stage of commit `36db05c`, round 3 with that of commit `
 of commit `11bef2f` and round 5 with that of commit `2b3d35b`, in build folders p15 to p19; the port buffer
 names of rounds 4 and 5 changed by `scripts/eco_port_rename.tcl` in build folder p19r, which was filled,
 extracted and streamed by the flow of commit `2b3d35b`), its clock insertion figures from `make
-clock-insertion` on run p19r (build/sta_p19r). The top's current figures come from run t13 (flow of commit
-`7e962ba` through its global route, detailed route with that of commit `c79d011`, then fill, final and GDS
-on that route without the ECO with the flow of commit `2b3d35b`, build folder t13n, and the partition
-views and GDS of run p19r), read by `signoff run --only` in build/signoff/t13n-checks and by `make
-flat-timing` in build/sta_t13n; the top's clock figures of run t10 come from build/signoff/t10m-timing;
+clock-insertion` on run p19r (build/sta_p19r). The top's current figures come from run t15 (flow of commit
+`dc10c25` from synthesis through detailed routing in build folder t15, then fill, final and GDS on that
+route without an ECO in build folder t15n, with the partition views and GDS of run p19r), read by `signoff
+run --only` in build/signoff/t15n-checks and by `make flat-timing` in build/sta_t15n; run t13's figures
+(build t13n) are in its record; the top's clock figures of run t10 come from build/signoff/t10m-timing;
 the top's G1, scan and drop figures from run t9 (flow of commit `fcfc18b`); its older figures from its run 3
 (flows of commits `259629e` and `92648f1`).
 
@@ -151,11 +167,11 @@ the top's G1, scan and drop figures from run t9 (flow of commit `fcfc18b`); its 
 | decisions bit-exact with the reference model | 16 of 16 bench runs pass at the top, 7 of 7 items at the partition | top `--only bench` on commit `3f50420` and in the CI run of commit `02a551d`; partition run 7 | met |
 | coverage at least 90% of lines and branches | top 3 of 3 items; partition 3 of 3 items (99.1% and 99.0% by the design's own bench) | same | met |
 | mutants at their bars | top 29 of 30 and 18 of 20; partition passes with its own testbench as an extra bench (76.7% by the design's bench alone, which is all a release counts) | top `--only mutants` on commit `191e0f0`; partition run 12 | met outside a release |
-| gate-level runs from random starts | partition 8 of 8; top 24 of 24 on run t9's netlist | partition run 12; top `--only gatesim` on run t9 | met |
-| setup and hold in both modes at SS, TT and FF | partition (run p19r, five ECO rounds) setup +6.4 ps at SS, hold +25.1 ps at SS and +16.3 ps at TT, met at every corner; top (run t13 without the ECO, with run p19r's views) setup -369.7 ps at SS, -142.7 ps at TT, -19.2 ps at FF; hold -463.3 ps at SS, -458.6 ps at TT, -452.5 ps at FF | partition run 12; top `--only` in build/signoff/t13n-checks | met at the partition; open at the top |
-| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition (run p19r): sign-off's clocks check passes (port registers within 48.2 ps of their mean at SS, clock pins at most 52.5 ps of slew at TT); every sink 245.0 to 374.5 ps from its pin at SS (skew 129.5 ps) and 167.7 to 279.4 ps at FF (111.7 ps), SRAM lead up to 71.5 ps, against the specification's 290 ps, 50 ps and 25 ps (`make clock-insertion` on run p19r, build/sta_p19r); top: port registers within 50.9 ps of their mean at SS, 22 clock pins over 60 ps at TT, every sink 659.3 to 1040.7 ps from the block pin at SS (`make clock-insertion LEVEL=top`, run t10 with route 8); trunk to the partition pins 368.8 to 393.6 ps at SS on the global-route estimate, against 265 ps | partition run 12 and build/sta_p19r; top run t10 | open |
+| gate-level runs from random starts | partition 8 of 8; top 24 of 24 on run t15's netlists (equivalence 6 of 6, crossings 7 of 7) | partition run 12; top `--only` on build t15n (build/signoff/t15n-checks) | met |
+| setup and hold in both modes at SS, TT and FF | partition (run p19r, five ECO rounds) setup +6.4 ps at SS, hold +25.1 ps at SS and +16.3 ps at TT, met at every corner; top (run t15 without an ECO, with run p19r's views) setup -313.0 ps at SS, met at TT and FF; hold -115.6 ps at SS, -131.8 ps at TT, -138.6 ps at FF | partition run 12; top `--only` in build/signoff/t15n-checks | met at the partition; open at the top |
+| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition (run p19r): sign-off's clocks check passes (port registers within 48.2 ps of their mean at SS, clock pins at most 52.5 ps of slew at TT); every sink 245.0 to 374.5 ps from its pin at SS (skew 129.5 ps) and 167.7 to 279.4 ps at FF (111.7 ps), SRAM lead up to 71.5 ps, against the specification's 290 ps, 50 ps and 25 ps (`make clock-insertion` on run p19r, build/sta_p19r); top: port registers up to 80.7 ps from their mean at SS and 98 clock pins over 60 ps at TT (run t15 without an ECO, build/signoff/t15n-checks), every sink 659.3 to 1040.7 ps from the block pin at SS (`make clock-insertion LEVEL=top`, run t10 with route 8); trunk to the partition pins 438.9 to 511.7 ps at SS on run t15's global routes (311.6 to 314.3 ps on the tree stage's estimate), against 265 ps | partition run 12 and build/sta_p19r; top runs t15 and t10 | open |
 | SLVT at most 32% of instances | 1.42% of the chip's instances | `make slvt-share` after the top's old ECO | met |
-| LLR input 450 ps, decision output 550 ps, ring 8 ns | constrained; on run t13 (no ECO) `scan_out[55]` misses its output budget by 267.7 ps at SS | top `--only slack` in build/signoff/t13n-checks | open |
+| LLR input 450 ps, decision output 550 ps, ring 8 ns | constrained; on run t15 (no ECO) `scan_out[55]` misses its output budget by 36.1 ps at SS (run t13: 267.7 ps) | top `--only slack` in build/signoff/t15n-checks | open |
 | static IR at most 3% at 1.25 x virus load (2.4% combined at the virus load; 1.8% top, 0.6% partition) | partition 0.476% (VDD) and 0.498% (VSS) on run p19r (sign-off run 12; 0.48% and 0.50% on run p13); top 1.18% and 1.66% on run t9's routed grid by `make ir-spread`; sums 1.67% and 2.16%, and 2.09% and 2.70% at 1.25 times the load | partition run 12; top run t9, runs/ir.rst | met by the own check; sign-off's top figure open (tool) |
 | partition utilization 52% at RTL freeze | 52.15% counting macros at the floorplan; outline 268.272 x 222.480 um | partition floorplan, `make slvt-share` | met |
 | die 1.5:1, channels at most 10 um | 834.624 x 556.470 um (1.4998) on the partition's outline | top run t9 | met |
@@ -169,19 +185,23 @@ Open items, each also in signoff/pending:
 - The partition's clock budget of the specification: every sink 245.0 to 374.5 ps from the pin at SS (skew
   129.5 ps) against 290 ps and 50 ps, SRAMs up to 71.5 ps ahead of their launch flops against 25 ps. The
   tree is route 8's, which the ECO holds; sign-off's own clocks check passes.
-- The top (run t13) is routed in detail but not repaired: setup -369.7 ps and hold -463.3 ps at SS and 3,124 slew pins by `signoff run --only` (build t13n), func setup -375.0 ps and hold -463.3 ps at SS by flat timing. Its hold misses come from the
-  status-send gate's branch across the spine behind three long-wire buffers (review L21), whose fix belongs
-  in the tree stage (a gate cloned beside each group of its registers); its worst setup paths run from the
-  load FIFOs' read pointers into `ld_data`. Its ECO round repaired them on its estimate but its global
-  route of 83,074 nets did not end in 65 minutes.
+- The top (run t15) is routed in detail but not repaired: setup -313.0 ps at SS on the load control's paths
+  into `ld_valid`, hold -138.6 ps at FF, 889 slew pins at SS and 81 ports without a buffer by `signoff run
+  --only` (build t15n); port registers lie up to 80.7 ps from their mean at SS. The router put the trunk's
+  middle nets mostly on M2 to M5 (review L23), so the partition pins arrive 72 ps apart and the tree
+  stage's balance no longer holds; the next run must keep the trunk on the clock layers and balance the
+  taps on the routed trunk, then repair by ECO rounds. Run t13's ECO round had not ended its global route
+  of 83,074 nets in 65 minutes; run t15 needs 6,034 hold buffers after the tree against run t13's 8,790.
 - The hand-off views and the release run are not made: the top has no final database.
 - The top's trunk reaches the partition pins about 100 ps after the 265 ps budget, and every sink of the
   block lies 659.3 to 1040.7 ps from its clock pin at SS on run t10 with route 8 (spread 381.4 ps).
 - The top's IR figure from the sign-off ir check is a tool fault (it feeds each partition's current into
   one node), tried again with signoff 1.6d; `make ir-spread` stands in for it.
 - The partition's mutants bar is met only with its own testbench as an extra bench. The top-level testbench
-  alone catches 23 of 30, and its seven survivors change nothing at the top's ports, so the release bar needs
-  a bench at the partition's pins as the partition's design bench.
+  alone catches 23 of 30 (bar 26) and 15 of 20 (bar 14). Its seven survivors change nothing at the top's
+  ports that the specification defines, and the new reset checks in a decode and in a BIST catch none of
+  them, so the release bar needs a bench at the partition's pins as the partition's design bench
+  (pending row `partition_mutants_release`).
 - Run p19r is run p19 with its port buffer names changed on the database; a rebuild names them at the ECO
   stage, and has not been run to show that it lays them out the same way.
 - The merged and stored check messages keep 6-bit magnitude fields although messages saturate at 31.
