@@ -466,6 +466,8 @@ cause and judged at placement or global route before the next detailed route.
        the partition pins arrive at 438.9 to 510.8 ps where the tree stage balanced them at 312 to 314 ps.
        The registers that the tree stage balanced against the pins then lie up to 195 ps apart across
        columns, which costs setup on the load control's paths into ``ld_valid`` (-240.8 ps at global route).
+       Once routed and extracted, the top's own registers lie at 519.2 to 1,052.2 ps at SS (build t15n), so
+       some gated branches below the trunk are slower than their estimate too.
      - high
      - Open. The trunk must stay on the clock layers, for example routed ahead of the signal nets, or in
        shorter stages that tolerate a detour, and the taps must be balanced again on the routed trunk.
