@@ -39,7 +39,8 @@ ECO: the flow's final report reads setup -313.0 ps and hold -138.6 ps (run t13: 
 Its worst paths are the load control's paths into the `ld_valid`, `ld_column` and `ld_beat` registers
 beside the partition pins, and the global router's handling of the trunk works against them: it put the
 trunk's middle nets mostly on M2 to M5, so the partition pins arrive 72 ps apart and up to 200 ps later than
-the tree stage balanced them (review L23). `signoff run --only` on that route, filled and
+the tree stage balanced them (review L23); below the trunk the routed clock puts the top's own registers
+at 519.2 to 1,052.2 ps at SS, so the balance has to be made again on the routed clock. `signoff run --only` on that route, filled and
 merged with run p19r's GDS (build t15n, build/signoff/t15n-checks), passes equivalence (6 of 6), crossings
 (7 of 7), gate-level runs (24 of 24), lvs (7 of 7), macros, corners and parasitics, and reads setup -313.0 ps at SS (met
 at TT and FF), hold -115.6 ps at SS to -138.6 ps at FF, 889 slew pins at SS (run t13: 3,124), 81 ports
