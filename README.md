@@ -191,8 +191,10 @@ Open items, each also in signoff/pending:
   --only` (build t15n); port registers lie up to 80.7 ps from their mean at SS. The router put the trunk's
   middle nets mostly on M2 to M5 (review L23), so the partition pins arrive 72 ps apart and the tree
   stage's balance no longer holds; the next run must keep the trunk on the clock layers and balance the
-  taps on the routed trunk, then repair by ECO rounds. Run t13's ECO round had not ended its global route
-  of 83,074 nets in 65 minutes; run t15 needs 6,034 hold buffers after the tree against run t13's 8,790.
+  taps on the routed trunk, then repair by ECO rounds. The first ECO round's cell stage on run t15 ended
+  its global route of 43,446 nets in 15 minutes (run t13's had not ended after 65 minutes) and reads setup
+  -198.4 ps (the `dec_ready` input into the unload) and hold +0.3 ps on its estimate; its detailed route
+  was started at the end of the session and has no result.
 - The hand-off views and the release run are not made: the top has no final database.
 - The top's trunk reaches the partition pins about 100 ps after the 265 ps budget, and every sink of the
   block lies 659.3 to 1040.7 ps from its clock pin at SS on run t10 with route 8 (spread 381.4 ps).
