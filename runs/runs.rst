@@ -701,7 +701,7 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - ldpc_decoder/closure.rst
    * - ECO t15, round 1
      - ldpc_decoder
-     - cell stage on run t15's route: 81 ports buffered, 370 nets split, 2,324 scan pads, 8,335 cells added and 556 resized; 43,446 nets routed again globally in 15 minutes; estimate only, its detailed route has no result
+     - cell stage on run t15's route: 81 ports buffered, 370 nets split, 2,324 scan pads, 8,335 cells added and 556 resized; 43,446 nets routed again globally in 15 minutes; estimate only; its detailed route did not converge (93,039, 3,740 and 95,457 violations) and was stopped
      - -198.4
      - -13,039
      - +0.3

@@ -194,7 +194,7 @@ Open items, each also in signoff/pending:
   taps on the routed trunk, then repair by ECO rounds. The first ECO round's cell stage on run t15 ended
   its global route of 43,446 nets in 15 minutes (run t13's had not ended after 65 minutes) and reads setup
   -198.4 ps (the `dec_ready` input into the unload) and hold +0.3 ps on its estimate; its detailed route
-  was started at the end of the session and has no result.
+  did not converge (93,039, 3,740 and 95,457 violations after three iterations) and was stopped.
 - The hand-off views and the release run are not made: the top has no final database.
 - The top's trunk reaches the partition pins about 100 ps after the 265 ps budget, and every sink of the
   block lies 659.3 to 1040.7 ps from its clock pin at SS on run t10 with route 8 (spread 381.4 ps).
