@@ -14,7 +14,12 @@ Ports
 
 All core ports are synchronous to the rising edge of ``core_clk``. Ring ports are synchronous to the rising
 edge of ``ring_clk``, which is asynchronous to ``core_clk``. The reset pins are the exception: they are
-asynchronous and are synchronized inside (*Resets*).
+asynchronous and are synchronized inside (*Resets*). Functional operation works at the functional clocks and
+at the shift-mode clocks.
+
+Either clock may stop while the other runs. A command waits while ``core_clk`` is stopped, decoding goes on
+while ``ring_clk`` is stopped, and captures after ``ring_clk`` restarts show the core's values of the last
+status transfer until transfers resume.
 
 ====================  =====  ====  ==========================================================
 Port                  Dir    Bits  Meaning
@@ -165,8 +170,8 @@ Node   Name     Bits   Update and capture
 4      BIST     74     update: a BIST start command when bit 0 is 1; capture: BIST result
 =====  =======  =====  ==================================================================
 
-CTRL: bits 5:0 iteration limit (default 30; 0 is taken as 1), bit 6 early termination enable (default 1),
-bit 7 is 0.
+CTRL: bits 5:0 iteration limit (default 30; 0 is taken as 1 and reads back as 0), bit 6 early termination
+enable (default 1), bit 7 is 0.
 
 STATUS capture:
 
@@ -174,7 +179,7 @@ STATUS capture:
 Bits   Field
 =====  ================================================================
 15:0   status word of the last codeword decoded (0 before the first)
-23:16  codeword count (as in the status word, of the next codeword to be decoded)
+23:16  the count that the next codeword to finish decoding will carry
 24     core idle: no codeword loading, decoding or unloading, and no loader or BIST running
 25     control command waiting
 26     order command waiting
@@ -185,7 +190,8 @@ Bits   Field
 31     core reset seen: a core reset has reached the ring since the last ring reset or clear
 =====  ================================================================
 
-Bits 0 to 24 and 29 are valid only while bit 30 is 1. *Resets* gives when bits 30 and 31 change.
+Bits 15:0 and 23:16 change together when a codeword's decoding ends. Bits 0 to 24 and 29 are valid only
+while bit 30 is 1. *Resets* gives when bits 30 and 31 change.
 
 ORDER: bits ``5l + 4 : 5l`` hold the layer processed at position ``l`` (l = 0 to 20). The default is layer
 ``l`` at position ``l``. A command whose 21 entries are not a permutation of 0 to 20 is refused: the order
@@ -208,8 +214,10 @@ and the node's update register keeps the waiting command's value.
 
 A command takes effect only while the core is idle: no codeword has started loading (its first pair of beats
 taken from the FIFOs) and not finished unloading (its ``dec_last`` word accepted), and neither the schedule
-loader nor the BIST runs. While a command waits, no new codeword starts, so a command waits at most for the
-codeword in flight. Waiting commands are carried out one at a time, in the order CTRL, ORDER, SCHED, BIST.
+loader nor the BIST runs. A command reaches the core on the fourth ``core_clk`` edge after its update's
+``ring_clk`` edge (the fifth on a late sample). A codeword that starts by then goes first; after that no new
+codeword starts while the command waits, so a command waits at most for the codeword in flight. Waiting
+commands are carried out one at a time, in the order CTRL, ORDER, SCHED, BIST.
 
 - CTRL and ORDER replace the core's values; ORDER is refused if it is not a permutation.
 - A SCHED write writes one entry of one partition's table; a read fetches it for the SCHED capture.
@@ -218,8 +226,9 @@ codeword in flight. Waiting commands are carried out one at a time, in the order
   written before a BIST are lost. BIST done is set when both have finished.
 
 A command that completes has taken effect, and a later read shows it, except that a BIST restores the default
-schedule and a core reset restores every default (control values, layer order and schedule). *Resets* gives
-what happens to commands across a reset.
+schedule and a core reset restores every default (control values, layer order and schedule). A capture whose
+STATUS shows a command's waiting bit clear also shows the command's effect in the other nodes captured with
+it. *Resets* gives what happens to commands across a reset.
 
 
 Resets
@@ -248,17 +257,18 @@ core_rst_n     3 ring_clk plus 4 core_clk  Clears the core: FIFOs, load, decodin
                                            without ``dec_last``. The ring keeps its
                                            node-select, shift and update registers.
 ring_rst_n     3 ring_clk plus 4 core_clk  Clears the ring: node-select register, shift
-               cycles, and at least 4      registers, STATUS bit 31 and both sides of
-               ring_clk cycles: 4 at the   every handshake, so a waiting command is
-               functional clocks, 7 at     dropped. The update registers keep their
+               cycles, and at least 4      and bypass registers, STATUS bit 31 and both
+               ring_clk cycles: 4 at the   sides of every handshake, so a waiting command
+               functional clocks, 7 at     is dropped. The update registers keep their
                the shift-mode clocks       values. A command that the core has started
                                            completes. The core goes on decoding unchanged.
 =============  ==========================  ================================================
 
-While the core is in reset, ``llr0_ready``, ``llr1_ready`` and ``dec_valid`` are 0. While the ring is in reset,
-ring operations are ignored and ``ring_so`` is 0. A core reset does not stop the ring: shift, capture and the
-node-select register work as usual, but command updates are ignored (below). A beat offered in the first cycle
-after a reset ends waits for ``llrN_ready`` in the ordinary way.
+While the core is in reset, ``llr0_ready``, ``llr1_ready`` and ``dec_valid`` are 0. ``llr0_ready`` and
+``llr1_ready`` rise again at most 766 ``core_clk`` cycles after ``core_rst_n`` rises. While the ring is in
+reset, ring operations are ignored and ``ring_so`` is 0. A core reset does not stop the ring: shift, capture
+and the node-select register work as usual, but command updates are ignored (below). A beat offered in the
+first cycle after a reset ends waits for ``llrN_ready`` in the ordinary way.
 
 Power-up and scan
 ~~~~~~~~~~~~~~~~~
@@ -315,8 +325,10 @@ rises. In between, an update of CTRL, ORDER, SCHED or BIST raises no command and
 node-select register and STATUS act as usual. STATUS bit 31 is set a ring_clk cycle after the core reset
 reaches the ring side and stays set until a ring reset or a STATUS update with bit 31 at 1 clears it, so you
 can tell that commands were dropped or ignored even if you did not drive the reset. A core reset that reaches
-the ring side while the ring reset acts is not reported, so bit 31 reads 0 after power-up. A core reset
-restores every default, so after it wait for bit 30 and write again every command that you need.
+the ring side while the ring reset acts is not reported, so bit 31 reads 0 after power-up. A core reset that
+is still at the ring side when a ring reset ends is not reported either, so an update made while bit 30 is 0
+can be ignored with bit 31 at 0. A core reset restores every default, so after it wait for bit 30 and write
+again every command that you need.
 
 After a ring reset, a command that the core has started completes, and one that still waits, in the ring or in
 the core, is dropped. The ports do not show whether the core has started a command, and an update sampled on

@@ -62,8 +62,13 @@ Bits       Field
 =========  ======================================================
 5:0        local column ``u`` (0 to 41)
 13:6       shift (0 to 143)
-31:14      stored and read back; not used by the datapath
+31:14      stored and read back; not used by the datapath; the
+           schedule loader writes 0 there
 =========  ======================================================
+
+Addresses with slot 6 or 7 or layer 21 to 31 are not read by decoding. They hold what was last written there
+and are undefined after power-up and after a BIST. The six entries of one layer in one partition must name
+six different columns; a schedule that repeats a column is not supported.
 
 
 Algorithm and quantization
@@ -570,7 +575,8 @@ VDD and VSS bumps sit on a 50 um checkerboard over the whole die, 187 in all, ea
 apart, and land on M9. Each bump column has a 1.6 um VDD and VSS strap pair on M9 (a checkerboard puts both
 rails in every column), M8 straps are wide, M7 straps cross every partition's M6 power pins, and the spine
 has its own M5 and M6 straps down to the M1 and M2 rails. The partition grid is M1 and M2 rails, M5 and M6
-straps at 5.4 um, doubled M6 straps over the SRAM field, and macro grids from the SRAMs' M4 pins to M5.
+straps at 5.4 um, doubled M6 straps over the datapath between the SRAM field and the north edge, and macro
+grids from the SRAMs' M4 pins to M5.
 
 The static drop target is 3% per rail at 1.25 times the virus load, which is 2.4% at the virus load that
 the testbench's workload produces, because static drop is linear in the current. It is shared as 1.8% for
