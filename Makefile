@@ -16,8 +16,18 @@ include flow/handoff.mk
 TOP_SYNTH_NETLIST ?= build/ldpc_decoder/1_synth.v
 SIGNOFF_OUT := build/signoff
 
+# Reset and handshake tests that the top-level testbench cannot reach
+.PHONY: handshake-tests ring-tests
+handshake-tests:
+	python3 tests/top/run_handshake.py
+	python3 tests/top/run_reset_handshake.py -j $(THREADS)
+
+ring-tests:
+	bash tests/ring/run.sh
+
 ci:
 	python3 -m pytest -q tests/test_model.py
+	$(MAKE) handshake-tests
 	$(SIGNOFF) run signoff/ldpc_partition.toml --only lock,design,bench,coverage -j $(THREADS) --out $(SIGNOFF_OUT)/ldpc_partition.bench
 	$(SIGNOFF) run signoff/ldpc_decoder.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/ldpc_decoder.bench
 	$(MAKE) partition-global-place
@@ -34,6 +44,7 @@ ci:
 .PHONY: signoff
 signoff:
 	status=0; \
+	$(MAKE) handshake-tests ring-tests || status=1; \
 	$(MAKE) partition-gds partition-views || status=1; \
 	$(SIGNOFF) run signoff/ldpc_partition.toml -j $(THREADS) --out $(SIGNOFF_OUT)/ldpc_partition || status=1; \
 	$(MAKE) top-gds || status=1; \

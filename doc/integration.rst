@@ -176,18 +176,24 @@ Ports (func mode)                                               Clock     Input 
 ``llr0_*``, ``llr1_*`` (valid, first, tag, data, ready)         core_clk  0 to 450 ps  0 to 450 ps
 ``dec_ready``, ``dec_valid``, ``dec_first``, ``dec_last``,      core_clk  0 to 550 ps  0 to 550 ps
 ``dec_data``, ``dec_status``
-``ring_rst_n``, ``ring_si``, ``ring_capture``, ``ring_shift``,  ring_clk  0 to 8 ns    0 to 8 ns
-``ring_update``, ``ring_select``, ``ring_so``
+``ring_si``, ``ring_capture``, ``ring_shift``, ``ring_update``,  ring_clk  0 to 8 ns    0 to 8 ns
+``ring_select``, ``ring_so``
 ``scan_en``, ``scan_in``, ``scan_out``                          core_clk  0 to 100 ps  0 to 100 ps
 ``scan_ring_in``, ``scan_ring_out``                             ring_clk  0 to 100 ps  0 to 100 ps
 ==============================================================  ========  ===========  ============
 
-``core_rst_n`` is asynchronous and enters a synchronizer, so its path is bounded by 1,000 ps without clock
-latency and has no hold check.
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and each enters a synchronizer, so each path is bounded by
+1,000 ps without clock latency and has no hold check.
 
-In the shift mode both clocks run at 10 ns and ``scan_en`` is held at 1. Every core port, ``core_rst_n``
-included, has 0 to 4,000 ps of input or output delay against ``core_clk``, and every ring port and the ring
-scan chain's two ports have the same against ``ring_clk``.
+In the shift mode both clocks run at 10 ns. Every core port, ``core_rst_n`` included, has 0 to 4,000 ps of
+input or output delay against ``core_clk``, and every ring port, ``ring_rst_n`` included, and the ring scan
+chain's two ports have the same against ``ring_clk``. ``scan_en`` is not held in the shift mode. It enables
+the scan flops and clock gates of both clocks, so it has no input delay, and its paths from the port to every
+scan flop and every clock gate's test enable are bounded by 1,000 ps without clock latency, with the data and
+scan paths both live, at every corner. ``scan_en`` therefore settles everywhere within 1 ns of its change at
+the port. Change it at least 1 ns before the next rising edge of either clock, the capture edge after the
+last shift included, and no sooner than the block's clock insertion delay after the last rising edge, since
+its hold is not checked. A capture at the functional clocks is not timed.
 
 Each partition's ports have 0 to 350 ps on each side against the spine's registers, in both modes
 (specification, *Clock plan*). The partition's timing models are written without the input driver, since the

@@ -21,7 +21,20 @@ scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
 to = ["u_core_reset.u_sync.stage1"]
-reason = "asynchronous core reset, asserted at once and released through its synchronizer"
+reason = "asynchronous core reset, sampled by a two-flop synchronizer without an asynchronous clear, so that the core is in reset from the third core_clk edge after the pin falls"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_control.u_ring_reset.u_sync.stage1"]
+reason = "asynchronous ring reset, sampled by a two-flop synchronizer without an asynchronous clear, so that the ring is in reset from the third ring_clk edge after the pin falls"
+
+[[crossing]]
+scheme = "static"
+modes = ["shift"]
+from = ["scan_en"]
+reason = "scan enable of the flops and clock gates of both clocks, held steady by the tester around every shift and capture edge and bounded by 1 ns from its port in the shift mode"
 
 [[crossing]]
 scheme = "qualified"

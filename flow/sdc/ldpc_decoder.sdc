@@ -25,14 +25,12 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan enable
-# Case analysis holds scan_en at its tester value, 0 in functional operation and 1 while the chains shift.
-# The flow leaves it free for hold repair but does not repair its setup at the func period: it is constant
-# in the func mode, and the shift mode times its tree at the shift period.
+# Case analysis holds scan_en at 0 in functional operation. The shift mode leaves it free and bounds its trees
+# to every scan flop and clock-gate test enable of both clocks (below). The flow leaves it free for hold
+# repair but does not repair its setup at the func period, since it is constant in functional operation.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$mode eq "flow"} {
     set_false_path -setup -from [get_ports scan_en]
 }
 
@@ -56,7 +54,7 @@ set llr_inputs [get_ports {llr0_valid llr0_first llr0_tag* llr0_data* llr1_valid
 set llr_outputs [get_ports {llr0_ready llr1_ready}]
 set dec_inputs [get_ports dec_ready]
 set dec_outputs [get_ports {dec_valid dec_first dec_last dec_data* dec_status*}]
-set ring_inputs [get_ports {ring_rst_n ring_si ring_capture ring_shift ring_update ring_select}]
+set ring_inputs [get_ports {ring_si ring_capture ring_shift ring_update ring_select}]
 set ring_outputs [get_ports ring_so]
 set scan_core_inputs [get_ports {scan_en scan_in*}]
 set scan_core_outputs [get_ports scan_out*]
@@ -70,16 +68,23 @@ set ring_outside [at_mean_arrival ring_clk]
 
 if {$mode eq "shift"} {
     # Shift mode ports
-    set core_inputs [concat $llr_inputs $dec_inputs $scan_core_inputs [get_ports core_rst_n]]
+    set core_inputs [concat $llr_inputs $dec_inputs [get_ports scan_in*] [get_ports core_rst_n]]
     set core_outputs [concat $llr_outputs $dec_outputs $scan_core_outputs]
     set_input_delay {*}$core_outside -max 4000 $core_inputs
     set_input_delay {*}$core_outside -min 0 $core_inputs
     set_output_delay {*}$core_outside -max 4000 $core_outputs
     set_output_delay {*}$core_outside -min 0 $core_outputs
-    set_input_delay {*}$ring_outside -max 4000 [concat $ring_inputs $scan_ring_inputs]
-    set_input_delay {*}$ring_outside -min 0 [concat $ring_inputs $scan_ring_inputs]
+    set ring_shift_inputs [concat $ring_inputs $scan_ring_inputs [get_ports ring_rst_n]]
+    set_input_delay {*}$ring_outside -max 4000 $ring_shift_inputs
+    set_input_delay {*}$ring_outside -min 0 $ring_shift_inputs
     set_output_delay {*}$ring_outside -max 4000 [concat $ring_outputs $scan_ring_outputs]
     set_output_delay {*}$ring_outside -min 0 [concat $ring_outputs $scan_ring_outputs]
+
+    # scan_en enables the scan flops and clock gates of both clocks, so it belongs to neither. The tester holds
+    # it steady around every shift and capture edge, and its trees are bounded by one core period without clock
+    # latency, so it settles everywhere 1 ns after it changes at the port.
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 } else {
     # LLR input
     set_input_delay {*}$core_outside -max 450 $llr_inputs
@@ -117,19 +122,20 @@ if {$mode eq "shift"} {
         set_false_path -through [get_pins u_partition_*/scan_in*]
     }
 
-    # Core reset
-    # core_rst_n is asynchronous and enters a two-flop synchronizer, so its path is bounded by one core period
-    # without clock latency, and it has no hold check.
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
-    set_false_path -hold -from [get_ports core_rst_n]
+    # Resets
+    # core_rst_n and ring_rst_n are asynchronous and each enters a two-flop synchronizer, so each path is bounded
+    # by one core period without clock latency and has no hold check.
+    set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+    set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
     # The flow's check_setup takes an endpoint as constrained only if a clocked path arrives there, and a
-    # set_max_delay from a port without an input delay is no such path. The flow mode therefore gives the port
-    # a zero input delay on core_clk, and the set_max_delay above still sets its bound. The delay counts from
+    # set_max_delay from a port without an input delay is no such path. The flow mode therefore gives each reset
+    # a zero input delay on its own clock, and the set_max_delay above still sets its bound. The delay counts from
     # the clock edge, not from the registers' mean arrival, because -ignore_clock_latency does not take out a
     # reference pin's latency, and the reset would otherwise start at the registers' mean latency.
     if {$mode eq "flow"} {
         set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+        set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
     }
 }
 

@@ -15,15 +15,14 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Scan enable
-# Hold scan_en at its mode's value: 0 for functional capture, 1 for shift.
-# The flow leaves it free so that shift paths get hold repair, but does not
-# repair its setup at the func period: it is constant in the func mode, and
-# the shift mode times its tree at the shift period.
+# Hold scan_en at 0 for functional capture. The shift mode leaves it free, so
+# that its tree to every scan and clock-gate test enable is timed from its
+# port budget at the shift period, with the data and scan paths both live.
+# The flow leaves it free too, for hold repair, but does not repair its setup
+# at the func period, since it is constant in functional operation.
 if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$sdc_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$sdc_mode ne "shift"} {
   set_false_path -setup -from [get_ports scan_en]
 }
 
