@@ -17,8 +17,8 @@ File                        Contents
                             orders, shared counters and the error report
 ``tb/ldpc_llr_driver.sv``   one LLR track: a queue of beats, random gaps, a start delay for skew, and a
                             pause, with a record of which codeword's beats were accepted and when
-``tb/ldpc_dec_monitor.sv``  ``dec_ready`` patterns, the decision and status checker and the output protocol
-                            checker
+``tb/ldpc_dec_monitor.sv``  ``dec_ready`` patterns, among them one that holds back each codeword's last word,
+                            the decision and status checker and the output protocol checker
 ``tb/ldpc_ring_driver.sv``  the ring driver: node-select writes and reads, node scans with capture and
                             update, single raw cycles, chain-length measurement and command polling
 ``tb/ldpc_decoder_tb.sv``   clocks, resets, reset-window checks, the codeword source and the runs
@@ -50,7 +50,8 @@ status                        bits 7:0 of ``dec_status`` on ``dec_last`` equal `
                               number of codewords finished since the last core reset
 framing                       ``dec_first`` is 1 on word 0 only and ``dec_last`` on word 519 only
 holding                       while ``dec_valid`` is high and ``dec_ready`` low, the word, flags and status hold
-status outside the last word  ``dec_status`` is 0 in every cycle that is not a valid last word
+status outside the last word  ``dec_status`` is 0 at every sample that is not a valid last word, also while the
+                              core goes into and out of reset
 unexpected output             ``dec_valid`` never rises when no codeword is expected (a cut or discarded one
                               included)
 core reset                    ``llr0_ready``, ``llr1_ready`` and ``dec_valid`` are 0 from 6 samples after
@@ -147,11 +148,11 @@ Runs
        first beats with track 0 ahead and with track 1 ahead; a codeword offered in the first cycle after a
        reset; with CTRL at limit 30 and early termination off, the hazard order and one changed schedule
        entry, a core reset 150 and 2,950 cycles after a codeword's last beat (first and about seventh
-       iteration); two clean codewords
+       iteration); two clean codewords; then the steps of ``reset_status``
      - cut codewords never come out and no ``dec_last`` follows a cut unload; the next codeword is bit-exact
        with count 0; ready stays low during reset and the loader; after each reset in a decode STATUS bit 31,
        cleared STATUS, CTRL, ORDER and the SCHED and BIST captures at their defaults; the changed entry reads
-       back whole before and as the default after the resets
+       back whole before and as the default after the resets; the checks of ``reset_status``
      - interface *Resets* and *Commands*; review R8 and S1
      - 
    * - ``ring_reset``
@@ -168,9 +169,9 @@ Runs
      - the outcome of a handshake cut by a ring reset (either value is accepted)
    * - ``limits``
      - CTRL limit 4 with early termination off and limit-4 codewords 0 and 1; limit 0 and virus-one 0; limit 30
-       with early termination on and the early-stop codewords 0 and 1
+       with early termination on and the early-stop codewords 0 and 1; then the steps of ``cancel_hold``
      - status exactly 4 iterations with bit 7 clear; one iteration for limit 0; a converged stop after 2
-       iterations with bit 7 set; decisions bit-exact
+       iterations with bit 7 set; decisions bit-exact; the checks of ``cancel_hold``
      - specification *Convergence*; interface CTRL; review S2
      - limits between 5 and 29
    * - ``sched_during_load``
@@ -197,6 +198,23 @@ Runs
        out once
      - interface *Resets*; review G1
      - start values of the ring side's flops, which only the gate-level runs from random starts set
+   * - ``reset_status``
+     - CTRL limit 1 with early termination on and virus-one 0, with ``dec_ready`` held low from the edge that
+       first samples its last word; a core reset of minimum length falling between two edges 1 to 20 cycles
+       after that edge, one codeword for each offset; a noiseless codeword at the defaults
+     - the held last word shows status 0081 with the count since the reset, and it holds until the reset;
+       ``dec_status`` is 0 at the first sample with ``dec_valid`` at 0 and at every later one; words 0 to 518
+       bit-exact; the cut codewords never finish; the last codeword bit-exact with count 0
+     - interface *Decision output* and *Resets*
+     - a ring reset or a gap in ``dec_ready`` at the last word
+   * - ``cancel_hold``
+     - CTRL limit 4 with early termination on; the order of ``speculation_order`` with its codewords 0 and 1;
+       the default order with the SCHED write of ``speculation_schedule`` and its codewords 0 and 1
+     - ORDER read-back; the written entry reads back whole; the first codeword of each case stops after one
+       converged iteration; decisions and status bit-exact, with every assertion of the design holding
+     - specification *Sequencer* and *Partition interface* (a speculative layer held for a hazard when the
+       iteration before it converges)
+     - a hold on a later speculative layer than the first
 
 Figures
 -------
@@ -244,7 +262,7 @@ File            Lines         Contents
                 write         that the bench shifts in before the case's codewords
 ==============  ============  ===================================================================
 
-Two cases change what the default setup decodes. ``near_hazard`` uses the order 0, 1, 6, 2, 3, 4, 5, 7 to 20,
+Four cases change what the default setup decodes. ``near_hazard`` uses the order 0, 1, 6, 2, 3, 4, 5, 7 to 20,
 in which layer 6 shares columns with layer 0, two places before it, and with no layer in between. Its
 hold is therefore short, since the write it waits for lands a few cycles after the first issue check.
 ``heavy_column`` comes with ``sched.hex``, whose four writes put local column 0 of partition 0 in slot 1 of
@@ -252,6 +270,16 @@ layers 1 to 4. That column then has seven edges, so its posteriors reach the cla
 exceeds 127, which the default code never does (``31 + 3 x 31 = 124``). The generator checks that the
 posterior clamp changes the model's posteriors, and the code without the writes does not converge on this
 codeword, so a lost write shows in the decisions.
+
+``speculation_order`` uses the order 10, 1 to 9, 11 to 17, 19, 20, 18, 0 with limit 4 and early termination
+on. Layer 10 opens each iteration and shares columns with layer 18, two places before it, so the first layer
+of every iteration after the first waits for a write. The first codeword has every LLR at +5 and converges in
+iteration 1, so the layers issued speculatively after that iteration are cancelled while the first of them
+is held. ``speculation_schedule`` sets up the same hold in the default order. The single write in its
+``sched.hex`` puts local column 19 of partition 3 in slot 2 of layer 0, and layer 19 holds that column in
+slot 0. The second codeword of each case is noisy (Eb/N0 6 dB) and converges in two or three iterations. The
+generator checks that the first codeword of each converges in iteration 1 and that both decode without
+errors.
 
 The case table follows ``tests/cases/cases.txt``. Before a case's codewords the bench sets the case's
 iteration limit, early termination and layer order through the ring, where they differ from the values
@@ -278,10 +306,13 @@ project's root so that it finds ``tests/cases``:
    build/tb/obj/Vldpc_decoder_tb +test=ring +period_ns=1
 
 The runs are ``clean``, ``noise``, ``workload``, ``bist``, ``ring``, ``hazard``, ``backpressure``,
-``core_reset``, ``ring_reset``, ``limits``, ``sched_during_load`` and ``reset_handshake``. Each prints one line
-per step and one per codeword (serial number, case and index, tag, iterations, decode cycles, pass or fail).
-Its last line is ``BENCH PASS`` or ``BENCH FAIL``. Together the runs simulate about 640,000 core cycles, which
-take about 23 s at RTL on one thread.
+``core_reset``, ``ring_reset``, ``limits``, ``sched_during_load`` and ``reset_handshake``. The sign-off takes
+twelve runs at most, so ``core_reset`` ends with the steps of ``reset_status`` and ``limits`` with those of
+``cancel_hold``. You can start either part alone with ``+test=reset_status`` or ``+test=cancel_hold``, which
+take about 84,000 and 27,000 core cycles. Each run prints one line per step and one per codeword (serial
+number, case and index, tag, iterations, decode cycles, pass or fail). Its last line is ``BENCH PASS`` or
+``BENCH FAIL``. Together the twelve runs simulate about 840,000 core cycles, which take about 20 s at RTL on
+one thread.
 
 Interpretations of the interface
 --------------------------------
@@ -289,8 +320,6 @@ Interpretations of the interface
 Where the interface leaves a point open, the bench takes the reading below. You should settle these in the
 interface specification.
 
-- ``dec_status`` is checked as 0 in every cycle outside a valid last word, including cycles with
-  ``dec_valid`` low. The port table says "else 0", and *Decision output* says "0 on other words".
 - A command cut by a ring reset may have been started by the core or still wait, which the ports do not
   show, so the bench accepts the new or the old CTRL value.
 - The CTRL capture of a limit written as 0 is not checked, since it may read 0 or 1. A 1 written to CTRL bit 7

@@ -31,6 +31,7 @@ module ldpc_dec_monitor
   // ready pattern, set by the test
   int ready_percent = 100;
   bit ready_hold = 0;
+  bit hold_last = 0;
 
   // results
   int completed = 0;
@@ -177,8 +178,9 @@ module ldpc_dec_monitor
       waiting = dec_valid && !dec_ready;
       waiting_word = {dec_first, dec_last, dec_status, dec_data};
 
-      if (!near_reset && !(dec_valid && dec_last) && dec_status !== 16'h0)
-        fail($sformatf("dec_status is %04h outside the last word", dec_status));
+      // status only on a valid last word, in reset as well
+      if (!(dec_valid && dec_last) && dec_status !== 16'h0)
+        fail($sformatf("dec_status is %04h with dec_valid %0b and dec_last %0b", dec_status, dec_valid, dec_last));
       if (!near_reset && dec_valid && expected.size() == 0)
         fail("dec_valid with no codeword expected");
 
@@ -187,7 +189,8 @@ module ldpc_dec_monitor
       if (dec_valid && dec_ready) accept_word();
     end
 
-    dec_ready <= !ready_hold && ($urandom_range(99) < ready_percent);
+    // hold back the last word when asked
+    dec_ready <= !ready_hold && !(hold_last && word == WORDS - 1) && ($urandom_range(99) < ready_percent);
   end
 
 endmodule

@@ -191,22 +191,30 @@ module ldpc_decoder_tb;
     end
   end
 
-  // SCHED node words that rewrite the schedule for the heavy-column case, bit 44 marks unfilled lines
+  // SCHED node words of the cases that rewrite the schedule, bit 44 marks unfilled lines
   localparam int SCHEDULE_WRITES_MAX = 8;
-  logic [44:0] heavy_schedule [SCHEDULE_WRITES_MAX];
-  int heavy_writes = 0;
+  localparam case_t SCHEDULE_CASES [2] = '{CASE_HEAVY_COLUMN, CASE_SPECULATION_SCHEDULE};
+  logic [44:0] schedule_words [CASES][SCHEDULE_WRITES_MAX];
+  int schedule_writes [CASES];
 
   initial begin
-    automatic string file = {"tests/cases/", case_name(CASE_HEAVY_COLUMN), "/sched.hex"};
-    foreach (heavy_schedule[i]) heavy_schedule[i] = {1'b1, 44'h0};
-    $readmemh(file, heavy_schedule);
-    while (heavy_writes < SCHEDULE_WRITES_MAX && !heavy_schedule[heavy_writes][44]) heavy_writes++;
-    for (int i = heavy_writes; i < SCHEDULE_WRITES_MAX; i++)
-      if (!heavy_schedule[i][44]) fail($sformatf("%s line %0d follows an unfilled line", file, i + 1));
-    if (heavy_writes == 0) fail($sformatf("%s has no schedule write", file));
-    for (int i = 0; i < heavy_writes; i++)
-      if (heavy_schedule[i][43] !== 1'b1 || heavy_schedule[i][42:40] > 3'd5)
-        fail($sformatf("%s line %0d is not a write to partitions 0 to 5", file, i + 1));
+    logic [44:0] lines [SCHEDULE_WRITES_MAX];
+    foreach (SCHEDULE_CASES[k]) begin
+      automatic case_t id = SCHEDULE_CASES[k];
+      automatic string file = {"tests/cases/", case_name(id), "/sched.hex"};
+      automatic int writes = 0;
+      foreach (lines[i]) lines[i] = {1'b1, 44'h0};
+      $readmemh(file, lines);
+      while (writes < SCHEDULE_WRITES_MAX && !lines[writes][44]) writes++;
+      for (int i = writes; i < SCHEDULE_WRITES_MAX; i++)
+        if (!lines[i][44]) fail($sformatf("%s line %0d follows an unfilled line", file, i + 1));
+      if (writes == 0) fail($sformatf("%s has no schedule write", file));
+      for (int i = 0; i < writes; i++)
+        if (lines[i][43] !== 1'b1 || lines[i][42:40] > 3'd5)
+          fail($sformatf("%s line %0d is not a write to partitions 0 to 5", file, i + 1));
+      schedule_words[id] = lines;
+      schedule_writes[id] = writes;
+    end
   end
 
   // One process expands codewords into beats, so that each call of send stays small.
@@ -306,6 +314,14 @@ module ldpc_decoder_tb;
       @(posedge core_clk);
       if (++waited > limit) abort($sformatf("codeword %0d has no decision word after %0d cycles", serial, limit));
     end
+  endtask
+
+  task automatic wait_last_offered(int limit = 40_000);
+    int waited = 0;
+    do begin
+      @(posedge core_clk);
+      if (++waited > limit) abort($sformatf("no last word offered after %0d cycles", limit));
+    end while (!(dec_valid && dec_last));
   endtask
 
   task automatic wait_done(int serial, int limit = 60_000);
@@ -408,6 +424,16 @@ module ldpc_decoder_tb;
 
   task automatic sched_write(int partition, int address, logic [31:0] data);
     command(NODE_SCHED, sched_command(1, partition, address, data), STATUS_SCHED_WAITING);
+  endtask
+
+  // shift in a case's schedule writes, then read the first entry back whole
+  task automatic write_case_schedule(case_t id);
+    logic [44:0] first = schedule_words[id][0];
+    logic [31:0] readback;
+    for (int i = 0; i < schedule_writes[id]; i++)
+      command(NODE_SCHED, node_value_t'(schedule_words[id][i][43:0]), STATUS_SCHED_WAITING);
+    sched_read(first[42:40], first[39:32], readback);
+    if (readback !== first[31:0]) fail($sformatf("schedule entry reads %08h after writing %08h", readback, first[31:0]));
   endtask
 
   task automatic check_bist_result(string when);
@@ -709,7 +735,6 @@ module ldpc_decoder_tb;
     int base;
     int near;
     int heavy;
-    logic [31:0] readback;
     int serial [1];
     longint d_base;
     longint total_stall = 0;
@@ -747,13 +772,9 @@ module ldpc_decoder_tb;
     wait_done(near);
 
     // The changed code decodes bit-exactly only if every written column and shift is used.
-    note($sformatf("default order, schedule rewritten by %0d SCHED writes", heavy_writes));
+    note($sformatf("default order, schedule rewritten by %0d SCHED writes", schedule_writes[CASE_HEAVY_COLUMN]));
     command(NODE_ORDER, node_value_t'(default_order()), STATUS_ORDER_WAITING);
-    for (int i = 0; i < heavy_writes; i++)
-      command(NODE_SCHED, node_value_t'(heavy_schedule[i][43:0]), STATUS_SCHED_WAITING);
-    sched_read(heavy_schedule[0][42:40], heavy_schedule[0][39:32], readback);
-    if (readback !== heavy_schedule[0][31:0])
-      fail($sformatf("schedule entry reads %08h after writing %08h", readback, heavy_schedule[0][31:0]));
+    write_case_schedule(CASE_HEAVY_COLUMN);
     send(CASE_HEAVY_COLUMN, 0, heavy);
     wait_done(heavy);
   endtask
@@ -893,6 +914,8 @@ module ldpc_decoder_tb;
     send(CASE_SNR_HIGH, 0, ignored);
     send(CASE_NOISELESS, 0, ignored);
     wait_all();
+
+    run_reset_status();
   endtask
 
   // Drive random ring shifts with no update, and random beats when a core reset follows to clear them.
@@ -1054,6 +1077,52 @@ module ldpc_decoder_tb;
       if (u_monitor.status_of[serial][7:0] !== 8'hc2)
         fail($sformatf("status %04h, expected a converged stop after 2 iterations", u_monitor.status_of[serial]));
     end
+
+    run_cancel_hold();
+  endtask
+
+  // The first speculative layer after a converged iteration waits for a column of the layer two places before it,
+  // first through the order and then through a schedule write.
+  task automatic run_cancel_hold();
+    note("limit 4, early termination on, layer 10 first and layer 0 last");
+    write_ctrl(4, 1);
+    command(NODE_ORDER, node_value_t'(speculation_order()), STATUS_ORDER_WAITING);
+    check_node(NODE_ORDER, node_value_t'(speculation_order()), 105, "ORDER");
+    for (int i = 0; i < 2; i++) send(CASE_SPECULATION_ORDER, i, ignored);
+    wait_all();
+
+    note("default order, layer 0 given a column of layer 19 by a SCHED write");
+    command(NODE_ORDER, node_value_t'(default_order()), STATUS_ORDER_WAITING);
+    write_case_schedule(CASE_SPECULATION_SCHEDULE);
+    for (int i = 0; i < 2; i++) send(CASE_SPECULATION_SCHEDULE, i, ignored);
+    wait_all();
+  endtask
+
+  // The last word waits for dec_ready with a nonzero status when the core reset falls. The monitor checks at every
+  // edge that the status is 0 once dec_valid is.
+  task automatic run_reset_status();
+    int serial;
+    logic [15:0] expected;
+
+    set_traffic(0, 0, 0, 0, 100);
+    u_monitor.hold_last = 1;
+    for (int offset = 1; offset <= 20; offset++) begin
+      note($sformatf("core reset %0d cycles after the last word is offered", offset));
+      write_ctrl(1, 1);
+      send(CASE_VIRUS_ONE, 0, serial);
+      wait_last_offered();
+      expected = {8'(u_monitor.count_since_reset), u_monitor.expected_status(CASE_VIRUS_ONE, 0)[7:0] | 8'h80};
+      if (dec_ready) abort("dec_ready high on the held last word");
+      if (dec_status !== expected) fail($sformatf("held last word shows status %04h, expected %04h", dec_status, expected));
+      wait_cycles(offset - 1);
+      core_reset();
+      wait_ring_side();
+    end
+    u_monitor.hold_last = 0;
+
+    note("codeword after the resets at the last word");
+    send(CASE_NOISELESS, 0, serial);
+    wait_done(serial);
   endtask
 
   task automatic run_sched_during_load();
@@ -1365,6 +1434,8 @@ module ldpc_decoder_tb;
       "limits": run_limits();
       "sched_during_load": run_sched_during_load();
       "reset_handshake": run_reset_handshake();
+      "reset_status": run_reset_status();
+      "cancel_hold": run_cancel_hold();
       default: abort($sformatf("unknown test %s", test));
     endcase
 

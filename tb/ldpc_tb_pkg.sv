@@ -50,7 +50,7 @@ package ldpc_tb_pkg;
   typedef enum int {
     CASE_SNR_HIGH, CASE_SNR_MID, CASE_SNR_LOW, CASE_HAZARD, CASE_LIMIT,
     CASE_VIRUS, CASE_VIRUS_ONE, CASE_ET_STOP, CASE_NOISELESS, CASE_MESSAGE_CAP, CASE_NEAR_HAZARD,
-    CASE_HEAVY_COLUMN, CASES
+    CASE_HEAVY_COLUMN, CASE_SPECULATION_ORDER, CASE_SPECULATION_SCHEDULE, CASES
   } case_t;
 
   localparam int CASE_SLOTS = 4;
@@ -68,6 +68,8 @@ package ldpc_tb_pkg;
       CASE_MESSAGE_CAP: return "message_cap";
       CASE_NEAR_HAZARD: return "near_hazard";
       CASE_HEAVY_COLUMN: return "heavy_column";
+      CASE_SPECULATION_ORDER: return "speculation_order";
+      CASE_SPECULATION_SCHEDULE: return "speculation_schedule";
       default: return "noiseless";
     endcase
   endfunction
@@ -154,6 +156,15 @@ package ldpc_tb_pkg;
   function automatic logic [104:0] near_hazard_order();
     /* verilator no_inline_task */
     int layers [LAYERS] = '{0, 1, 6, 2, 3, 4, 5, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20};
+    logic [104:0] order = '0;
+    for (int position = 0; position < LAYERS; position++) order[5*position +: 5] = 5'(layers[position]);
+    return order;
+  endfunction
+
+  // layer 10 opens each iteration and shares columns with layer 18, two places before it
+  function automatic logic [104:0] speculation_order();
+    /* verilator no_inline_task */
+    int layers [LAYERS] = '{10, 1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 12, 13, 14, 15, 16, 17, 19, 20, 18, 0};
     logic [104:0] order = '0;
     for (int position = 0; position < LAYERS; position++) order[5*position +: 5] = 5'(layers[position]);
     return order;

@@ -25,16 +25,23 @@ from model.ldpc_model import DEFAULT_ORDER, Decoder  # noqa: E402
 
 HAZARD_ORDER = (0, 6, 12, 18, 3, 9, 15, 1, 7, 13, 19, 4, 10, 16, 2, 8, 14, 20, 5, 11, 17)
 NEAR_HAZARD_ORDER = (0, 1, 6, 2, 3, 4, 5, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20)
+# Layer 10 comes first and shares columns with layer 18, two places before it in the previous iteration.
+SPECULATION_ORDER = (10, 1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 12, 13, 14, 15, 16, 17, 19, 20, 18, 0)
 HIGH_EBN0 = 6.0
 MID_EBN0 = 4.25
 LOW_EBN0 = 3.75
 SEARCH_ATTEMPTS = 200
+FLAT_LLR = 5
 
 # Schedule entries rewritten through SCHED as (partition, layer, slot, local column, shift, bits 31:14). Local
 # column 0 of partition 0 replaces slot 1 in layers 1 to 4, so it has seven edges and consecutive layers share
 # it. Seven messages of up to 31 carry its posteriors past 127, and the shifts cover all three residues.
 HEAVY_COLUMN = ((0, 1, 1, 0, 18, 0x2a5a5), (0, 2, 1, 0, 25, 0x15a5a), (0, 3, 1, 0, 32, 0x3c3c3),
                 (0, 4, 1, 0, 39, 0x0f0f0))
+
+# Local column 19 of partition 3 replaces slot 2 of layer 0. Layer 19 holds that column in slot 0, so layer 0
+# shares it with the layer two places before it in the previous iteration.
+SPECULATION_COLUMN = ((3, 0, 2, 19, 57, 0x0c3a5),)
 
 
 @dataclass
@@ -77,6 +84,13 @@ CASES = [
     Case("heavy_column", 1, 30, True, DEFAULT_ORDER, "awgn", 1111, MID_EBN0,
          "SCHED writes in sched.hex give a column seven edges, so posteriors reach the clamp at 127",
          HEAVY_COLUMN),
+    Case("speculation_order", 2, 4, True, SPECULATION_ORDER, "flat", 1313, HIGH_EBN0,
+         "layer 10 opens each iteration and waits for a column of layer 18, first while every LLR at +5 converges "
+         "in iteration 1, then with a noisy codeword"),
+    Case("speculation_schedule", 2, 4, True, DEFAULT_ORDER, "flat", 1414, HIGH_EBN0,
+         "the SCHED write in sched.hex gives layer 0 a column of layer 19, which layer 0 waits for while every LLR "
+         "at +5 converges in iteration 1, then a noisy codeword",
+         SPECULATION_COLUMN),
 ]
 
 
@@ -146,6 +160,9 @@ def make_codewords(case, encoder, decoder):
         if case.source == "virus":
             codeword = None
             llr = virus_llr(rng)
+        elif case.source == "flat" and not words:
+            codeword = np.zeros(CODE_BITS, dtype=np.uint8)
+            llr = np.full(CODE_BITS, FLAT_LLR, dtype=np.int32)
         else:
             codeword = encoder.codeword(rng)
             if case.source == "noiseless":
@@ -196,6 +213,8 @@ def check_case(case, rows):
         problems.append(f"expected convergence without errors, got {iterations}")
     if case.name == "noiseless" and not (all(converged) and clean and set(iterations) == {1}):
         problems.append(f"expected a clean stop after 1 iteration, got {iterations}")
+    if case.source == "flat" and not (all(converged) and clean and iterations[0] == 1):
+        problems.append(f"expected convergence without errors, the first codeword in 1 iteration, got {iterations}")
     return problems
 
 
@@ -264,7 +283,7 @@ def generate(output):
         write_file(folder / "summary.txt", summary)
         if case.schedule:
             write_file(folder / "sched.hex", sched_lines(case.schedule))
-            if not all(clamp_acts(decoder, llr, case) for _, llr, _ in words):
+            if case.name == "heavy_column" and not all(clamp_acts(decoder, llr, case) for _, llr, _ in words):
                 failures.append(f"{case.name}: the posterior clamp does not act")
         case_lines.append(f"{case.name} {case.codewords} {case.limit} {int(case.early_termination)} "
                           f"{' '.join(map(str, case.order))} {describe(case)}")
@@ -275,10 +294,10 @@ def generate(output):
     write_file(output / "schedule.txt", schedule_lines())
 
     print()
-    print(f"{'case':<14} {'codeword':>8} {'iterations':>10} {'converged':>9} {'status':>6} "
+    print(f"{'case':<20} {'codeword':>8} {'iterations':>10} {'converged':>9} {'status':>6} "
           f"{'channel errors':>14} {'decoded errors':>14}")
     for row in table:
-        print(f"{row['case']:<14} {row['codeword']:>8} {row['iterations']:>10} {str(row['converged']):>9} "
+        print(f"{row['case']:<20} {row['codeword']:>8} {row['iterations']:>10} {str(row['converged']):>9} "
               f"{format(row['status'], '04x'):>6} {str(row['channel_errors']):>14} {str(row['decoded_errors']):>14}")
     print(f"LLR scale {LLR_SCALE} steps per unit LLR, {CODE_BITS} code bits, {INFO_BITS} information bits")
 
