@@ -248,14 +248,30 @@ module ldpc_merge (
     message_q <= message;
   end
 
-  // After a cancel, the partitions forget every speculative layer whose first merged beat has not
-  // arrived, so those layers get no merged beats. A layer that has started keeps its three beats.
+  // After a cancel, the partitions forget every speculative layer whose phase 2 has not started, so those
+  // layers get no merged beats, and a layer whose phase 2 has started keeps its three beats. A partition
+  // starts a layer's phase 2 five cycles before that layer's first merged beat reaches it (specification,
+  // Partition interface), and the cancel and the merged beats each pass two registers from here to the
+  // partition's logic, so a group-0 beat is suppressed once the cancel is CANCEL_DELAY cycles old.
+  localparam int CANCEL_DELAY = 5;
+
+  logic [CANCEL_DELAY-1:0] cancel_delay;
+  logic cancel_late;
   logic suppress;
   logic layer_passed;
   logic suppress_now;
   logic beat_pass;
 
-  assign suppress_now = suppress || cancel;
+  always_ff @(posedge clk) begin
+    if (rst || decode_start) begin
+      cancel_delay <= '0;
+    end else begin
+      cancel_delay <= {cancel_delay[CANCEL_DELAY-2:0], cancel};
+    end
+  end
+
+  assign cancel_late = cancel_delay[CANCEL_DELAY-1];
+  assign suppress_now = suppress || cancel_late;
   assign beat_pass = (message_group == 2'd0) ? !suppress_now : layer_passed;
 
   always_ff @(posedge clk) begin
@@ -265,7 +281,7 @@ module ldpc_merge (
     end else begin
       if (decode_start) begin
         suppress <= 1'b0;
-      end else if (cancel) begin
+      end else if (cancel_late) begin
         suppress <= 1'b1;
       end
       if (message_valid && message_group == 2'd0) begin

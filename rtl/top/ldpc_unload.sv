@@ -292,7 +292,9 @@ module ldpc_unload (
     dec_data <= dec_ready ? offer_data : data_held;
     dec_first <= dec_ready ? offer_first : first_held;
     dec_last <= dec_ready ? offer_last : last_held;
-    dec_status <= dec_ready ? offer_status : status_held;
+    // The status clears on the reset request too, in the same cycle as the valid flag, so that it is 0 whenever
+    // dec_valid is 0 (interface specification, Decision output).
+    dec_status <= (dec_ready ? offer_status : status_held) & {16{!rst_in}};
   end
 
   // The skid entry holds while it is valid and takes the current word in every other cycle.
