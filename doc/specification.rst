@@ -417,7 +417,9 @@ Timing rules at the partition pins:
   iteration's last layer, so at ``A_last + 24`` at the latest, and the first speculative layer's first write is
   at ``A_last + 27`` or later. With ``seq_cancel`` the partition drops every write of every speculative layer
   and forgets speculative layers whose phase 2 has not started; it still sends their ``pm_`` and ``sy_``
-  beats, which the top ignores. Without ``seq_cancel`` the speculative layers become normal layers.
+  beats, which the top ignores. A layer's phase 2 starts at ``A - 5``, so after ``seq_cancel`` at cycle
+  ``C`` a speculative layer with ``A <= C + 4`` receives its three merged beats, and the top sends none for
+  one with ``A >= C + 5``. Without ``seq_cancel`` the speculative layers become normal layers.
 - Load: beats of one column come in order 0, 1, 2 with any gaps, and columns never interleave. The column is
   written two cycles after its beat 2.
 - Unload: ``ul_request`` at cycle ``U`` reads the column at ``U + 2`` and gives ``ul_valid`` and ``ul_data`` at
