@@ -451,7 +451,9 @@ command's effect when its waiting bit falls outside a reset.
 ``tests/ring/lint_waivers.vlt``), elaborates it in Yosys with the ASAP7 clock gate as a black box, and runs
 the bench in Icarus at three ring clock periods and once in Verilator. It needs ``FLOW_HOME`` for the
 kit's Liberty files and writes under ``build/ring_rtl``, or under the folder that you give in
-``RING_BUILD``. It prints ``ALL PASS`` only when all four runs pass, after about 90 s. CI does not run it.
+``RING_BUILD``. It prints ``ALL PASS`` only when all four runs pass, after about 90 s. ``make signoff`` runs
+it (``make ring-tests``), and ``make ci`` and ``make signoff`` both run the two directed handshake tests above
+(``make handshake-tests``).
 
 Coverage
 --------

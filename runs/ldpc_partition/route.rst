@@ -616,3 +616,23 @@ ECO route 10 (run p19, round 5)    +6.4          +9.6          0
 
 The partition's sign-off run 11 is on this route (runs/ldpc_partition/signoff.rst).
 
+
+Run p20, the partition rebuilt from the committed flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run p20 is the partition built again from synthesis by ``make partition-gds partition-views`` with the flow
+of commit ``87e2eca`` (8 threads through the first ECO round, 10 from the second), on a machine without
+earlier builds. Synthesis, floorplan and placement took 20 minutes, the tree and the two repair rounds 25,
+and the detailed route converged in 52.8 minutes at 23.5 GB peak with 0 violations. The route and the first
+ECO round repeat run p13 and ECO route 6 to the picosecond, so the flow is deterministic at a fixed thread
+count::
+
+   5_2_eco_before: wns -65.4 ps, tns -622.1 ps
+   5_2_eco_before: hold wns -15.8 ps, tns -288.6 ps
+   5_2_eco: wns -214.6 ps, tns -1704.0 ps
+   5_2_eco: hold wns 7.6 ps, tns 0.0 ps
+
+The first ECO route converged in one attempt in 24.8 minutes (23.8 GB peak). The shift mode's SDC change
+of the same commit (``scan_en`` no longer held at 1) does not touch the flow's mode, so the layout is that
+of the earlier runs; the ECO stage of this flow names the port buffers with a letter first, which run p19r
+had needed a rename script for.

@@ -221,12 +221,12 @@ Verilog, KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (what `.ci/run` calls, about 30 minutes on 8 threads): model tests, `signoff run --only lock,design,bench,coverage` at both levels with mutants at the top, the partition flow through global placement, `signoff run --early` at both levels, and the floorplan and scan checks |
+| `make ci` | the test command (what `.ci/run` calls, about 30 minutes on 8 threads): model tests, the two directed handshake tests (`make handshake-tests`), `signoff run --only lock,design,bench,coverage` at both levels with mutants at the top, the partition flow through global placement, `signoff run --early` at both levels, and the floorplan and scan checks |
 | `make partition-place` | synthesis, scan, floorplan, power grid and placement of `ldpc_partition` |
 | `make partition-gds partition-views` | clock tree, two repair rounds on global routes, routing, ECO, fill, extraction, GDS and the hand-off views (LEF, Liberty per corner) of `ldpc_partition`; detailed routing peaked at 23.5 GB (run p13) |
 | `make top-place` | synthesis, floorplan and placement of `ldpc_decoder`, on the partition's provisional view |
 | `make top-gds` | clock tree, routing, ECO, fill, extraction and GDS of `ldpc_decoder` on the partition's views; its detailed routing runs twice, about an hour each on 8 threads (run t15: 65.8 minutes, 14.8 GB) |
-| `make signoff` | every level to its last stage, `signoff run` at both levels and the project's own checks; it fails while any of them fails |
+| `make signoff` | the directed handshake and ring tests, every level to its last stage, `signoff run` at both levels and the project's own checks; it fails while any of them fails |
 | `make scan-sim-partition`, `make scan-sim-top` | scan shift through every chain of a netlist (doc/verification.rst, "Own checks") |
 | `make gate-bist` | memory BIST through the bench on the top's and the partition's final netlists in Verilator, fault-free and with faulty SRAM models (about 15 minutes, 9 GB) |
 | `make four-state` | four-state reset simulation of both levels in Icarus |
