@@ -709,3 +709,23 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - not routed
      - not read
      - ldpc_decoder/closure.rst
+   * - run p20
+     - ldpc_partition
+     - rebuilt from synthesis with the flow of commit ``87e2eca``; route in 52.8 minutes (8 threads, 23.5 GB), 0 violations; ECO routes as rounds 1 to 5 of runs p15 to p19, figure for figure
+     - -65.4 (route); -214.6, -135.4, -1.7, +6.8 and +6.4 after rounds 1 to 5
+     - -622.1 (route), 0 after round 5
+     - -15.8 (route); +7.6, +7.0, +9.7, +10.0 and +9.6 after rounds 1 to 5
+     - n/a
+     - 0
+     - not read
+     - ldpc_partition/route.rst
+   * - run t16
+     - ldpc_decoder
+     - mended RTL of commit ``57a1f53`` on the partition's provisional view (6 threads); global route without overflow, 3,045,162 um, 68 trunk guides off M6 and M7; detailed route in 70.9 minutes, 13.7 GB, 0 violations; filled and closed without an ECO
+     - -213.1 (final), -131.0 (global route)
+     - -18,816
+     - -149.2
+     - 0
+     - 0
+     - not read
+     - ldpc_decoder/closure.rst

@@ -632,7 +632,9 @@ count::
    5_2_eco: wns -214.6 ps, tns -1704.0 ps
    5_2_eco: hold wns 7.6 ps, tns 0.0 ps
 
-The first ECO route converged in one attempt in 24.8 minutes (23.8 GB peak). The shift mode's SDC change
+The first ECO route converged in one attempt in 24.8 minutes (23.8 GB peak), and rounds 2 to 5 (10 and 13
+threads) end at -135.4, -1.7, +6.8 and +6.4 ps of setup and +7.0, +9.7, +10.0 and +9.6 ps of hold, as ECO
+routes 7 to 10 did. The shift mode's SDC change
 of the same commit (``scan_en`` no longer held at 1) does not touch the flow's mode, so the layout is that
 of the earlier runs; the ECO stage of this flow names the port buffers with a letter first, which run p19r
 had needed a rename script for.

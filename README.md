@@ -25,30 +25,48 @@ that `make handoff` collects, is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**The partition `ldpc_partition` is signed off: its sign-off run 12 ends SIGNOFF PASS** (28 checks pass;
-runs/ldpc_partition/signoff.rst, recorded in runs/signoff.csv). It judged run p19r: the clock tree of route
-8, two repair rounds on global routes, a global and a detailed route (run p13) and five ECO rounds (ECO
-routes 6 to 10). Setup is +6.4 ps at SS and hold +25.1 ps at SS and +16.3 ps at TT, no pin misses a slew or
-capacitance limit, every port has a buffer, register clock pins reach at most 52.5 ps of slew at TT, the
-drop is 0.476% (VDD) and 0.498% (VSS) against 0.6%, and the power is 124.2 mW at TT. The specification's
-own clock budget for the partition (290 ps of insertion, 50 ps of skew, SRAMs within 25 ps of their launch
-flops) is still missed (`make clock-insertion`, below).
+**The partition `ldpc_partition` is signed off by its sign-off run 12 (SIGNOFF PASS, run p19r).** Run p20
+rebuilds it from synthesis with the flow of commit `87e2eca`, which also times `scan_en` in the shift mode.
+Its route and all five ECO rounds repeat runs p13 to p19 figure for figure (setup +6.4 ps and hold +9.6 ps
+in the flow's final report), and its sign-off run 13 on the shift mode's new constraints had passed every
+check that had ended when these figures were taken (slack 36 of 36, electrical, crossings, equivalence, rtl,
+lvs, power and others; runs/ldpc_partition/signoff.rst). The specification's own clock budget for the partition (290 ps of insertion, 50 ps of
+skew, SRAMs within 25 ps of their launch flops) is still missed (`make clock-insertion`, below).
 
-**The top `ldpc_decoder` is not signed off.** Run t15 is routed in detail without a violation but has no
-ECO: the flow's final report reads setup -313.0 ps and hold -138.6 ps (run t13: -369.7 ps and -463.3 ps).
-Its worst paths are the load control's paths into the `ld_valid`, `ld_column` and `ld_beat` registers
-beside the partition pins, and the global router's handling of the trunk works against them: it put the
-trunk's middle nets mostly on M2 to M5, so the partition pins arrive 72 ps apart and up to 200 ps later than
-the tree stage balanced them (review L23); below the trunk the routed clock puts the top's own registers
-at 519.2 to 1,052.2 ps at SS, so the balance has to be made again on the routed clock. `signoff run --only` on that route, filled and
-merged with run p19r's GDS (build t15n, build/signoff/t15n-checks), passes equivalence (6 of 6), crossings
-(7 of 7), gate-level runs (24 of 24), lvs (7 of 7), macros, corners and parasitics, and reads setup -313.0 ps at SS (met
-at TT and FF), hold -115.6 ps at SS to -138.6 ps at FF, 889 slew pins at SS (run t13: 3,124), 81 ports
-without a buffer, port registers up to 80.7 ps from their mean at SS and 98 clock pins over 60 ps at TT.
-Flat timing on the same pair reads func setup -313.0 ps and hold -135.5 ps at SS (build/sta_t15n). No ECO
-round has run on it.
+**The top `ldpc_decoder` is not signed off.** Run t16 lays out the mended RTL of commit `57a1f53`. Because
+the partition was being rebuilt at the same time, it was laid out on the partition's provisional abstract
+and pin view (from run p20's floorplan, with 400 ps of partition latency folded in) and judged with run p20's
+own views. It is routed in detail without a violation and closed without an ECO; the flow's final report
+reads setup -213.1 ps and hold -149.2 ps on the provisional view. The router kept the trunk on M6 and M7
+far better than in run t15 (68 trunk guides off the clock layers against 153), and the partition pins
+arrive 375.6 to 412.6 ps on the global routes (run t15: 438.9 to 510.8 ps). `signoff run --only` on it
+(build/signoff/t16-checks) passes equivalence (6 of 6), crossings (11 of 11, the ring reset and the shift
+mode's `scan_en` included), gate-level runs (24 of 24), size, structure, placement, grid, parasitics and
+corners, and fails macros and lvs: the provisional abstract's obstructions differ from the partition's final
+LEF in 12 places, and lvs finds one short from VDD to VSS through the insides of partitions 0 and 1.
+Its slack, clocks and electrical checks and its drc had not ended when these figures were taken.
 
 Recent changes and what they gave:
+
+- **Decision status at a core reset.** `dec_status` now clears in the same cycle as `dec_valid` when the
+  core is reset with a last word waiting; it stayed at the status word for one more edge. The bench's
+  monitor holds `dec_status` to 0 whenever `dec_valid` is 0, and the `core_reset` run sweeps the reset 1 to
+  20 cycles after a held last word (also alone as `+test=reset_status`); both failed before the mend.
+- **Merged beats after a cancel.** The merge unit now judges a speculative layer's beats against the cancel
+  delayed by the five cycles from a partition's phase-2 start to its first merged beat, so that the top and
+  the partitions agree on which speculative layers get merged beats (specification, *Partition interface*).
+  The `limits` run ends with two layer orders that hold the first speculative layer for a hazard (also alone
+  as `+test=cancel_hold`); before the mend the message store's assertion stopped the simulation. The top's
+  bench passes 16 of 16 items, coverage 3 of 3 and mutants 29 of 30 and 18 of 20 on commit `57a1f53`
+  (`signoff run --only lock,design,bench,coverage,mutants`), and four-state passes.
+- **Constraints.** `ring_rst_n` is an asynchronous input like `core_rst_n` (bounded by 1 ns without clock
+  latency, no hold check) and is named in a reset crossing; the shift modes time `scan_en` instead of holding
+  it at 1 (an ordinary input at the partition, a 1 ns bound from its port at the top, where it is listed as a
+  static crossing). The integration guide gives its settling time. `make ci` runs the two directed handshake
+  tests, and `make signoff` the ring test as well.
+- **Partition rebuilt.** Run p20 rebuilt the partition from the committed flow on a machine without earlier
+  builds, and repeats runs p13 to p19 to the picosecond at the same thread counts, so the rename script that
+  made run p19r (`scripts/eco_port_rename.tcl`, run at commit `2b3d35b`) is no longer needed by the build.
 
 - **Registered LLR FIFO heads (review L22).** Each LLR FIFO's head is a register that takes the entry at
   the next read position, so the load bus copies take a register's output and the FIFOs stay beside their
