@@ -6,14 +6,13 @@ circulants (36,288-bit codewords, rate 0.917), 48 rows per cycle per partition, 
 The block is a top level, `ldpc_decoder`, with a horizontal spine and six copies of one hardened partition,
 `ldpc_partition`, each holding 12 SRAMs (72 in all).
 
-![ldpc_decoder, run t15: metal layers M1 to M7 from its GDS, the spine between two rows of three partitions](runs/ldpc_decoder/route_t15.png)
+![ldpc_decoder, run t16: metal layers M1 to M7 from its GDS, the spine between two rows of three partitions](runs/ldpc_decoder/route_t16.png)
 
-![ldpc_partition, run p19r: metal layers M1 to M6 from its GDS, the SRAM columns along the south edge](runs/ldpc_partition/route_p19r.png)
+![ldpc_partition, run p20: metal layers M1 to M6 from its GDS, the SRAM columns along the south edge](runs/ldpc_partition/route_p20.png)
 
-The pictures are the top's GDS of run t15 (metal layers M1 to M7, routed without an ECO, build t15n,
-`make top-picture`), with the spine between the two rows of partitions, and the partition's GDS of sign-off run 12 (M1 to M6, run p19r, by
-`make partition-picture`),
-with the 12 SRAMs along its south edge and its pins along its north edge. The partition's clock tree is
+The pictures are the top's GDS of run t16 (metal layers M1 to M7, routed without an ECO and merged with run
+p20's partition GDS, drawn by `scripts/gds_picture.py` as `make top-picture` does), with the spine between the
+two rows of partitions, and the partition's GDS of run p20 (M1 to M6, `make partition-picture`), with the 12 SRAMs along its south edge and its pins along its north edge. The partition's clock tree is
 pictured in runs/ldpc_partition/clock_tree.png, and the drop maps of the partition's sign-off runs 6 and 7
 are beside its records (`ir_run6_*.png`, `ir_run7_*.png`, `make ir-maps`).
 
@@ -166,7 +165,13 @@ Earlier changes, each in its run record and in doc/design_review.rst:
 - **Hand-off.** `make handoff` collects the final views of both levels with a manifest, and
   doc/integration.rst is the integration guide.
 
-Figures name their run in runs/ (see runs/runs.rst). The partition's figures come from sign-off run 12 on
+Figures name their run in runs/ (see runs/runs.rst). This session's figures come from commit `57a1f53`
+(RTL and bench) and from runs p20 and t16: run p20 is `make partition-gds partition-views` at commit
+`87e2eca` (build/ldpc_partition), judged by sign-off run 13 (build/signoff/ldpc_partition); run t16 is `make
+top-route` and then `top-final` and `top-gds` with the ECO output taken from the route, at commit `87e2eca`
+with the RTL of commit `57a1f53` and `MACRO_LEFS`, `MACRO_LIBS` and `MACRO_FAST_LIBS` set to the partition's
+provisional view on make's command line (build/t16), judged by `signoff run --only` in
+build/signoff/t16-checks and build/signoff/t16-drc. The earlier partition figures come from sign-off run 12 on
 run p19r (flow of commit `abd2345` through run p13's detailed route, built in build folders p10 and p13; ECO
 rounds 1 and 2 with the stage of commit `36db05c`, round 3 with that of commit `d105833`, round 4 with that
 of commit `11bef2f` and round 5 with that of commit `2b3d35b`, in build folders p15 to p19; the port buffer
@@ -183,10 +188,10 @@ the top's G1, scan and drop figures from run t9 (flow of commit `fcfc18b`); its 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
 | iteration at most 420 cycles | 420 cycles (workload, 30 iterations, early termination off) | partition sign-off runs 6 and 7 and top run 3, run `test=workload` | met |
-| decisions bit-exact with the reference model | 16 of 16 bench runs pass at the top, 7 of 7 items at the partition | top `--only bench` on commit `3f50420` and in the CI run of commit `02a551d`; partition run 7 | met |
+| decisions bit-exact with the reference model | 16 of 16 bench items pass at the top (the reset-status sweep and the speculation cases included), 7 of 7 items at the partition | top `--only bench` on commit `57a1f53`; partition sign-off run 13 | met |
 | coverage at least 90% of lines and branches | top 3 of 3 items; partition 3 of 3 items (99.1% and 99.0% by the design's own bench) | same | met |
-| mutants at their bars | top 29 of 30 and 18 of 20; partition passes with its own testbench as an extra bench (76.7% by the design's bench alone, which is all a release counts) | top `--only mutants` on commit `191e0f0`; partition run 12 | met outside a release |
-| gate-level runs from random starts | partition 8 of 8; top 24 of 24 on run t15's netlists (equivalence 6 of 6, crossings 7 of 7) | partition run 12; top `--only` on build t15n (build/signoff/t15n-checks) | met |
+| mutants at their bars | top 29 of 30 and 18 of 20; partition passes with its own testbench as an extra bench (76.7% by the design's bench alone, which is all a release counts) | top `--only mutants` on commit `57a1f53`; partition run 12 | met outside a release |
+| gate-level runs from random starts | partition 8 of 8; top 24 of 24 on run t16's netlists (equivalence 6 of 6, crossings 11 of 11) | partition run 12; top `--only` on build t16 (build/signoff/t16-checks) | met |
 | setup and hold in both modes at SS, TT and FF | partition (run p19r, five ECO rounds) setup +6.4 ps at SS, hold +25.1 ps at SS and +16.3 ps at TT, met at every corner; top (run t15 without an ECO, with run p19r's views) setup -313.0 ps at SS, met at TT and FF; hold -115.6 ps at SS, -131.8 ps at TT, -138.6 ps at FF | partition run 12; top `--only` in build/signoff/t15n-checks | met at the partition; open at the top |
 | clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition (run p19r): sign-off's clocks check passes (port registers within 48.2 ps of their mean at SS, clock pins at most 52.5 ps of slew at TT); every sink 245.0 to 374.5 ps from its pin at SS (skew 129.5 ps) and 167.7 to 279.4 ps at FF (111.7 ps), SRAM lead up to 71.5 ps, against the specification's 290 ps, 50 ps and 25 ps (`make clock-insertion` on run p19r, build/sta_p19r); top: port registers up to 80.7 ps from their mean at SS and 98 clock pins over 60 ps at TT (run t15 without an ECO, build/signoff/t15n-checks), every sink 659.3 to 1040.7 ps from the block pin at SS (`make clock-insertion LEVEL=top`, run t10 with route 8); trunk to the partition pins 438.9 to 511.7 ps at SS on run t15's global routes (311.6 to 314.3 ps on the tree stage's estimate), against 265 ps | partition run 12 and build/sta_p19r; top runs t15 and t10 | open |
 | SLVT at most 32% of instances | 1.42% of the chip's instances | `make slvt-share` after the top's old ECO | met |
@@ -213,7 +218,11 @@ Open items, each also in signoff/pending:
   its global route of 43,446 nets in 15 minutes (run t13's had not ended after 65 minutes) and reads setup
   -198.4 ps (the `dec_ready` input into the unload) and hold +0.3 ps on its estimate; its detailed route
   did not converge (93,039, 3,740 and 95,457 violations after three iterations) and was stopped.
-- The hand-off views and the release run are not made: the top has no final database.
+- Run t16, the top of the mended RTL, was laid out on the partition's provisional abstract, so its layout
+  fails macros (12 obstruction differences from the final LEF) and lvs (one short from VDD to VSS through
+  partitions 0 and 1). The next top run must be made on run p20's own views, which now exist, by `make
+  top-gds` without overrides.
+- The hand-off views and the release run are not made: the top has no final database that passes.
 - The top's trunk reaches the partition pins about 100 ps after the 265 ps budget, and every sink of the
   block lies 659.3 to 1040.7 ps from its clock pin at SS on run t10 with route 8 (spread 381.4 ps).
 - The top's IR figure from the sign-off ir check is a tool fault (it feeds each partition's current into
@@ -223,8 +232,6 @@ Open items, each also in signoff/pending:
   ports that the specification defines, and the new reset checks in a decode and in a BIST catch none of
   them, so the release bar needs a bench at the partition's pins as the partition's design bench
   (pending row `partition_mutants_release`).
-- Run p19r is run p19 with its port buffer names changed on the database; a rebuild names them at the ECO
-  stage, and has not been run to show that it lays them out the same way.
 - The merged and stored check messages keep 6-bit magnitude fields although messages saturate at 31.
 - The two levels' sign-off runs must not run side by side in one checkout: the top's power, ir and levels
   read the partition's report, which a partition run deletes at its start.
