@@ -191,9 +191,12 @@ chain's two ports have the same against ``ring_clk``. ``scan_en`` is not held in
 the scan flops and clock gates of both clocks, so it has no input delay, and its paths from the port to every
 scan flop and every clock gate's test enable are bounded by 1,000 ps without clock latency, with the data and
 scan paths both live, at every corner. ``scan_en`` therefore settles everywhere within 1 ns of its change at
-the port. Change it at least 1 ns before the next rising edge of either clock, the capture edge after the
-last shift included, and no sooner than the block's clock insertion delay after the last rising edge, since
-its hold is not checked. A capture at the functional clocks is not timed.
+the port once the trees meet that bound. They do not yet: on run t16 ``scan_en`` reaches the partitions'
+pins 2.0 ns after its port and their last scan flops about 3 ns later, and the ring's scan flops 4.8 ns
+after it, at SS, so the bound is missed by up to 3.99 ns. Until a layout meets it, change ``scan_en`` at
+least 5 ns before the next rising edge of either clock, the capture edge after the last shift included, and
+no sooner than the block's clock insertion delay after the last rising edge, since its hold is not checked.
+A capture at the functional clocks is not timed.
 
 Each partition's ports have 0 to 350 ps on each side against the spine's registers, in both modes
 (specification, *Clock plan*). The partition's timing models are written without the input driver, since the

@@ -273,3 +273,16 @@ ps) against 290 ps and 50 ps, and SRAMs leading their launch flops by up to 71.5
 holds the partition to its port registers' skew, which passes; the budget of the specification stays open
 in signoff/pending. Not run on this route: the views' comparison with flat timing (``make handoff``).
 
+
+Sign-off run 13 (run p20)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off run 13 judges run p20, the partition rebuilt from the flow of commit ``87e2eca``, whose SDC times
+``scan_en`` as an ordinary input in the shift mode (``signoff run signoff/ldpc_partition.toml -j 5``, build
+folder build/signoff/ldpc_partition, beside the top's checks). When this record was written, after 47
+minutes, every check that had ended passed: lock, size, placement, structure, design, grid, crossings (4 of
+4), equiv (6 of 6), bench (7 of 7), lvs (7 of 7), coverage, parasitics, electrical (13 of 13), corners,
+slack (36 of 36, the shift mode with ``scan_en`` free included), rtl (6 of 6), macros (15 of 15), power,
+gatesim (8 of 8), ir (2 of 2), exceptions, clocks (10 of 10), sdc (20 of 20), constrained (19 of 19) and
+routing (6 of 6). drc and the checks that follow it had not ended, so the run has no verdict in this record,
+and sign-off run 12 on run p19r stays the partition's last SIGNOFF PASS.

@@ -43,7 +43,12 @@ arrive 375.6 to 412.6 ps on the global routes (run t15: 438.9 to 510.8 ps). `sig
 mode's `scan_en` included), gate-level runs (24 of 24), size, structure, placement, grid, parasitics and
 corners, and fails macros and lvs: the provisional abstract's obstructions differ from the partition's final
 LEF in 12 places, and lvs finds one short from VDD to VSS through the insides of partitions 0 and 1.
-Its slack, clocks and electrical checks and its drc had not ended when these figures were taken.
+Its timing (build/signoff/t16-checks/timing) reads func setup -267.1 ps at SS, -58.5 ps at TT and
++45.8 ps at FF, and hold -108.0 ps at SS, -134.9 ps at TT and -149.2 ps at FF. In the shift mode the new
+1 ns bound on `scan_en` is missed by up to 3.99 ns at SS, because the flow never timed that tree (it is
+false-pathed for setup in the flow's mode) and repair built it as chains of buffers: it reaches the
+partitions' pins after 2.0 ns and the ring's scan flops after 4.8 ns. The slack, clocks and electrical
+checks and the drc had not given their verdicts when these figures were taken.
 
 Recent changes and what they gave:
 
