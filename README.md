@@ -214,15 +214,12 @@ Open items, each also in signoff/pending:
 - The partition's clock budget of the specification: every sink 245.0 to 374.5 ps from the pin at SS (skew
   129.5 ps) against 290 ps and 50 ps, SRAMs up to 71.5 ps ahead of their launch flops against 25 ps. The
   tree is route 8's, which the ECO holds; sign-off's own clocks check passes.
-- The top (run t15) is routed in detail but not repaired: setup -313.0 ps at SS on the load control's paths
-  into `ld_valid`, hold -138.6 ps at FF, 889 slew pins at SS and 81 ports without a buffer by `signoff run
-  --only` (build t15n); port registers lie up to 80.7 ps from their mean at SS. The router put the trunk's
-  middle nets mostly on M2 to M5 (review L23), so the partition pins arrive 72 ps apart and the tree
-  stage's balance no longer holds; the next run must keep the trunk on the clock layers and balance the
-  taps on the routed trunk, then repair by ECO rounds. The first ECO round's cell stage on run t15 ended
-  its global route of 43,446 nets in 15 minutes (run t13's had not ended after 65 minutes) and reads setup
-  -198.4 ps (the `dec_ready` input into the unload) and hold +0.3 ps on its estimate; its detailed route
-  did not converge (93,039, 3,740 and 95,457 violations after three iterations) and was stopped.
+- The top is routed in detail but not repaired. On run t16 (no ECO) sign-off's timing reads func setup
+  -267.1 ps at SS and hold -149.2 ps at FF, and the shift mode misses the 1 ns bound on `scan_en` by up to
+  3.99 ns, since the flow never timed that tree. The trunk now keeps mostly to M6 and M7 (68 guides off them,
+  run t15: 153; review L23), and the partition pins arrive 375.6 to 412.6 ps on the global routes. The ECO
+  rounds must still be made to converge: run t15's first round cleared 35,111 nets and its detailed route
+  did not converge.
 - Run t16, the top of the mended RTL, was laid out on the partition's provisional abstract, so its layout
   fails macros (12 obstruction differences from the final LEF) and lvs (one short from VDD to VSS through
   partitions 0 and 1). The next top run must be made on run p20's own views, which now exist, by `make
