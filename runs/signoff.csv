@@ -30,11 +30,11 @@ ldpc_partition,cell_area_um2,17637
 ldpc_partition,core_area_um2,57583.8
 ldpc_partition,die_area_um2,59685.2
 ldpc_partition,excepted_endpoints,8
-ldpc_partition,exceptions,3
+ldpc_partition,exceptions,2
 ldpc_partition,hold_slack_ns,0.009647
 ldpc_partition,period_ns,1
 ldpc_partition,power_mw,124.17
 ldpc_partition,setup_slack_ns,0.006396
 ldpc_partition,synth_cells,106569
-ldpc_partition,timed_endpoints,101810
+ldpc_partition,timed_endpoints,125750
 ldpc_partition,wire_length_um,1.27691e+06

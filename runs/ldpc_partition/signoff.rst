@@ -284,5 +284,15 @@ minutes, every check that had ended passed: lock, size, placement, structure, de
 4), equiv (6 of 6), bench (7 of 7), lvs (7 of 7), coverage, parasitics, electrical (13 of 13), corners,
 slack (36 of 36, the shift mode with ``scan_en`` free included), rtl (6 of 6), macros (15 of 15), power,
 gatesim (8 of 8), ir (2 of 2), exceptions, clocks (10 of 10), sdc (20 of 20), constrained (19 of 19) and
-routing (6 of 6). drc and the checks that follow it had not ended, so the run has no verdict in this record,
-and sign-off run 12 on run p19r stays the partition's last SIGNOFF PASS.
+routing (6 of 6). drc passed 3 of 3 items after 56 minutes and mutants passed, and the run ended SIGNOFF
+FAIL on the record check alone::
+
+   FAIL  record       18 of 20 items passed, 0 s
+           fail exceptions: 2, recorded as 3 (within 0.02)
+           fail timed_endpoints: 1.2575e+05, recorded as 1.0181e+05 (within 2.04e+03)
+   SIGNOFF FAIL ldpc_partition (not signed off): 28 passed; failed: record
+
+Both figures moved with the shift mode's new constraints: the case analysis on ``scan_en`` is gone, and the
+scan and clock-gate test enables that it held are now timed. runs/signoff.csv now holds run 13's figures
+(setup +6.4 ps and hold +9.6 ps in the figures line, as in the flow's report). No sign-off run has been made
+on the updated record, so sign-off run 12 on run p19r stays the partition's last SIGNOFF PASS.
