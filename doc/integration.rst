@@ -104,9 +104,12 @@ core_clk  1.0 GHz               10 ns                 west edge, on the spine's 
 ring_clk  50 MHz (20 ns)        100 MHz (10 ns)       south edge, channel between partitions 1 and 2
 ========  ====================  ====================  ===========================================
 
-The two clocks are asynchronous. Every crossing between them is a synchronizer or a word held stable under
-one, and the SDC bounds each crossing path by 1,000 ps without clock latency and drops its hold check. Both
-clocks carry 30 ps of setup and 8 ps of hold uncertainty.
+In functional operation the two clocks are asynchronous. Every crossing between them is a synchronizer or a
+word held stable under one, and the func mode bounds each crossing path by 1,000 ps without clock latency and
+drops its hold check. In the shift mode the tester drives both clocks from one edge, and the shift mode times
+the crossings as ordinary paths of the 10 ns period, hold included (the sign-off configuration declares the
+two clocks related, which holds only where the SDC times them together). Both clocks carry 30 ps of setup and
+8 ps of hold uncertainty.
 
 ``core_clk`` drives a trunk of wide M6 and M7 wires to the six partition clock pins, and each partition
 then drives its own tree. The specification's budgets (*Clock plan*) are at the slow corner, extracted and
@@ -188,14 +191,11 @@ Ports (func mode)                                               Clock     Input 
 In the shift mode both clocks run at 10 ns. Every core port, ``core_rst_n`` included, has 0 to 4,000 ps of
 input or output delay against ``core_clk``, and every ring port, ``ring_rst_n`` included, and the ring scan
 chain's two ports have the same against ``ring_clk``. ``scan_en`` is not held in the shift mode. It enables
-the scan flops and clock gates of both clocks, so it has no input delay, and its paths from the port to every
-scan flop and every clock gate's test enable are bounded by 1,000 ps without clock latency, with the data and
-scan paths both live, at every corner. ``scan_en`` therefore settles everywhere within 1 ns of its change at
-the port once the trees meet that bound. They do not yet: on run t16 ``scan_en`` reaches the partitions'
-pins 2.0 ns after its port and their last scan flops about 3 ns later, and the ring's scan flops 4.8 ns
-after it, at SS, so the bound is missed by up to 3.99 ns. Until a layout meets it, change ``scan_en`` at
-least 5 ns before the next rising edge of either clock, the capture edge after the last shift included, and
-no sooner than the block's clock insertion delay after the last rising edge, since its hold is not checked.
+the scan flops and clock gates of both clocks, so it has 0 to 4,000 ps of input delay against each clock,
+and its paths from the port to every scan flop and every clock gate's test enable are timed against the
+clock of the register they reach, with the data and scan paths both live, at every corner, hold included.
+Drive both clocks from one tester edge, and change ``scan_en`` 0 to 4 ns after it, the edge before the
+capture edge included.
 A capture at the functional clocks is not timed.
 
 Each partition's ports have 0 to 350 ps on each side against the spine's registers, in both modes

@@ -57,8 +57,9 @@ scan_ring_in          in     1     ring-domain scan chain input
 scan_ring_out         out    1     ring-domain scan chain output
 ====================  =====  ====  ==========================================================
 
-Hold ``scan_en`` at 0 in functional operation. The scan ports carry the chains that are stitched after
-synthesis; in the RTL, the scan outputs are 0.
+Hold ``scan_en`` at 0 in functional operation. In the shift mode, drive ``core_clk`` and ``ring_clk`` from
+one tester edge, and change ``scan_en`` with the other inputs, within 4 ns after that edge. The scan ports
+carry the chains that are stitched after synthesis; in the RTL, the scan outputs are 0.
 
 Pins sit on three edges of the die, each group inside the range below. The flow places the pins of a group
 within its range, so you connect them by name, not by position.

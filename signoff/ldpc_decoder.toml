@@ -1,6 +1,11 @@
 include = ["signoff/ldpc_decoder.limits.toml", "signoff/ldpc_decoder.flow.toml"]
 design = "designs/ldpc_decoder.json"
 
+# In the shift mode the tester drives core_clk and ring_clk from one edge (integration guide), and the SDC
+# times them together there. In the func mode they have no phase relation, and the SDC bounds each crossing
+# with set_max_delay and drops its hold check, so they are not timed together.
+related_clocks = [["core_clk", "ring_clk"]]
+
 # Clock-domain crossings between ring_clk and core_clk
 # Commands and status cross over four-phase handshakes with two-flop synchronizers on both sides, and the
 # words they carry are held stable until acknowledged (specification, "Register ring and schedule loader").
@@ -29,12 +34,6 @@ modes = ["func"]
 from = ["ring_rst_n"]
 to = ["u_ring_control.u_ring_reset.u_sync.stage1"]
 reason = "asynchronous ring reset, sampled by a two-flop synchronizer without an asynchronous clear, so that the ring is in reset from the third ring_clk edge after the pin falls"
-
-[[crossing]]
-scheme = "static"
-modes = ["shift"]
-from = ["scan_en"]
-reason = "scan enable of the flops and clock gates of both clocks, held steady by the tester around every shift and capture edge and bounded by 1 ns from its port in the shift mode"
 
 [[crossing]]
 scheme = "qualified"

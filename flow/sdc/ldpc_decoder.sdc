@@ -25,13 +25,11 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan enable
-# Case analysis holds scan_en at 0 in functional operation. The shift mode leaves it free and bounds its trees
-# to every scan flop and clock-gate test enable of both clocks (below). The flow leaves it free for hold
-# repair but does not repair its setup at the func period, since it is constant in functional operation.
+# Case analysis holds scan_en at 0 in functional operation. The shift mode leaves it free and times it as an
+# input of both clocks (below). The flow leaves it free for hold repair, and bounds its trees at 5 ns from the
+# port (below), about 1 ns inside what the shift mode allows, so that repair builds them as trees.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "flow"} {
-    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Drivers and loads
@@ -80,11 +78,12 @@ if {$mode eq "shift"} {
     set_output_delay {*}$ring_outside -max 4000 [concat $ring_outputs $scan_ring_outputs]
     set_output_delay {*}$ring_outside -min 0 [concat $ring_outputs $scan_ring_outputs]
 
-    # scan_en enables the scan flops and clock gates of both clocks, so it belongs to neither. The tester holds
-    # it steady around every shift and capture edge, and its trees are bounded by one core period without clock
-    # latency, so it settles everywhere 1 ns after it changes at the port.
-    set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
-    set_false_path -hold -from [get_ports scan_en]
+    # scan_en enables the scan flops and clock gates of both clocks. The tester launches it with the shift data,
+    # so it is an input of each clock with the shift budget, and its trees settle within the rest of the period.
+    set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
+    set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+    set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
+    set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 } else {
     # LLR input
     set_input_delay {*}$core_outside -max 450 $llr_inputs
@@ -137,12 +136,26 @@ if {$mode eq "shift"} {
         set_input_delay -clock core_clk 0 [get_ports core_rst_n]
         set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
     }
+
+    # The flow's bound on the scan_en trees
+    # The shift mode allows them 10 ns less its 4 ns input budget and the uncertainty. The flow times them at the
+    # func clocks, so one bound from the port, 1 ns tighter than that, holds their setup to either clock.
+    if {$mode eq "flow"} {
+        set_max_delay 5000 -from [get_ports scan_en]
+    }
 }
 
 # Ring and core crossings
-# The clocks have no phase relation. Each crossing is a synchronizer or a held word qualified by one, so it is
-# bounded by one core period from launch to capture, without clock latency, and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# In functional operation the clocks have no phase relation. Each crossing is a synchronizer or a held word
+# qualified by one, so it is bounded by one core period from launch to capture, without clock latency, and
+# has no hold check. In the shift mode the tester drives both clocks from one edge (integration guide), so
+# the crossings are timed as ordinary paths of the 10 ns period, hold included, and the flow repairs their
+# hold at that common edge.
+if {$mode ne "shift"} {
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+    set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+}
+if {$mode eq "func"} {
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+}
