@@ -18,9 +18,11 @@ TOP_PROVISIONAL_LEF := $(PROVISIONAL_LEF)
 TOP_PROVISIONAL_LIB := $(PROVISIONAL_LIB)
 TOP_PARTITION_FLOORPLAN := $(PARTITION_BUILD)/2_floorplan.odb
 
-# ECO rounds after the first, each on the last round's route and its extraction (flow/lib/eco_names.tcl)
+# ECO rounds after the first, each on the last round's route and its extraction (flow/lib/eco_names.tcl).
+# With no round, the fill stage reads the detailed route.
 TOP_ECO_ROUNDS := $(if $(filter-out 0 1,$(ECO_ROUNDS)),$(shell seq 2 $(ECO_ROUNDS)))
-TOP_ECO_OUTPUT := $(if $(TOP_ECO_ROUNDS),5_2_eco$(lastword $(TOP_ECO_ROUNDS)).odb,5_2_eco.odb)
+TOP_ECO_OUTPUT := $(if $(filter 0,$(ECO_ROUNDS)),5_2_route.odb,$(if $(TOP_ECO_ROUNDS),5_2_eco$(lastword \
+	$(TOP_ECO_ROUNDS)).odb,5_2_eco.odb))
 
 TOP_ENV := env $(TOP_SETTINGS) \
 	PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' \

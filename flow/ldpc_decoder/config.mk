@@ -141,7 +141,9 @@ GLOBAL_ROUTE_REPAIR = 0
 ROUTING_LAYER_ADJUSTMENTS = M2 0.35 M3 0.25 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 DETAILED_ROUTE_ITERATIONS = 40
 # ECO rounds: the first on the detailed route, each later one on the round before's route and extraction;
-# the fill stage reads the last round's database (flow/top.mk)
-ECO_ROUNDS = 2
+# the fill stage reads the last round's database, or the detailed route with none (flow/top.mk). None for
+# now: run t15's first round routed 43,446 nets again and its detailed route did not converge, so runs t16
+# and t17 are filled and closed on their detailed routes.
+ECO_ROUNDS = 0
 # One set a threshold voltage: the filler placer matches each row gap to its neighbours' implant
 FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL
