@@ -296,3 +296,28 @@ Both figures moved with the shift mode's new constraints: the case analysis on `
 scan and clock-gate test enables that it held are now timed. runs/signoff.csv now holds run 13's figures
 (setup +6.4 ps and hold +9.6 ps in the figures line, as in the flow's report). No sign-off run has been made
 on the updated record, so sign-off run 12 on run p19r stays the partition's last SIGNOFF PASS.
+
+Sign-off runs 14 and 15 (run p20)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off run 14 judges run p20 again with runs/signoff.csv holding run 13's figures (commit ``e954657``,
+``signoff run signoff/ldpc_partition.toml -j 6``, 54 minutes, build/signoff/ldpc_partition). Every check
+passes as in run 13, drc (3 of 3), slack (36 of 36), lvs (7 of 7), ir (2 of 2) and mutants included, and
+record passes 20 of its 21 items. The one that fails is the pending row itself::
+
+   FAIL  record       20 of 21 items passed, 0 s
+           fail pending/*: nothing fails under the pending row ldpc_partition:record: remove the row
+   SIGNOFF FAIL ldpc_partition (not signed off): 28 passed; failed: record
+
+The row was removed (commit ``fb82b14``), and sign-off run 15 judges the same layout on that commit.
+
+Sign-off run 15 (``signoff run signoff/ldpc_partition.toml -j 6`` at commit ``fb82b14``, 51 minutes,
+build/signoff/ldpc_partition) passes every check on run p20, record (20 of 20) included::
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ldpc_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal run 13's: setup +6.4 ps and hold +9.6 ps, 125,750 timed endpoints, 2 exceptions, power
+124.17 mW. Run p20 is the partition's signed-off layout, in place of run p19r (sign-off run 12).

@@ -24,14 +24,14 @@ that `make handoff` collects, is [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-**The partition `ldpc_partition` is signed off by its sign-off run 12 (SIGNOFF PASS, run p19r).** Run p20
+**The partition `ldpc_partition` is signed off by its sign-off run 15 (SIGNOFF PASS, run p20).** Run p20
 rebuilds it from synthesis with the flow of commit `87e2eca`, which also times `scan_en` in the shift mode.
-Its route and all five ECO rounds repeat runs p13 to p19 figure for figure (setup +6.4 ps and hold +9.6 ps
-in the flow's final report), and its sign-off run 13 on the shift mode's new constraints passes 28 checks (slack
-36 of 36, drc, lvs, equivalence, rtl, crossings, electrical, clocks, ir, power and others) and fails only the
-record check, whose timed endpoints and exceptions moved with those constraints. runs/signoff.csv now holds
-run 13's figures, and no run has been made on it since (runs/ldpc_partition/signoff.rst). The specification's own clock budget for the partition (290 ps of insertion, 50 ps of
-skew, SRAMs within 25 ps of their launch flops) is still missed (`make clock-insertion`, below).
+Its route and all five ECO rounds repeat runs p13 to p19 figure for figure (setup +6.4 ps and hold +9.6 ps),
+and sign-off run 15 passes all 29 checks that apply, record included (slack 36 of 36, drc, lvs, equivalence,
+rtl, crossings, electrical, clocks, ir at 0.476% and 0.498%, power 124.17 mW and the rest;
+runs/ldpc_partition/signoff.rst). The specification's own clock budget for the partition (290 ps of
+insertion, 50 ps of skew, SRAMs within 25 ps of their launch flops) is still missed (`make clock-insertion`,
+below).
 
 **The top `ldpc_decoder` is not signed off.** Run t16 lays out the mended RTL of commit `57a1f53`. Because
 the partition was being rebuilt at the same time, it was laid out on the partition's provisional abstract
