@@ -729,3 +729,13 @@ routing and DRC from detailed routing. Each run has its record beside this table
      - 0
      - not read
      - ldpc_decoder/closure.rst
+   * - run t17
+     - ldpc_decoder
+     - mended RTL of commit ``57a1f53`` on run p20's own views, constraints of commit ``b4443a5`` (scan_en timed in the flow and as an input of both clocks in the shift mode; crossing hold repaired in the flow), 8 threads; global route without overflow, 3,370,937 um, 106 trunk guides off M6 and M7; detailed route in 84.5 minutes, 13.8 GB, 0 violations; filled and closed without an ECO (``ECO_ROUNDS = 0``)
+     - -363.7 (final, the flow's 5 ns bound on ``scan_en``), -300.8 (global route), -23.4 (clock tree)
+     - -111,214
+     - -174.7
+     - 0
+     - 0
+     - not read
+     - ldpc_decoder/closure.rst
