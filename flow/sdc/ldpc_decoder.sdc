@@ -78,12 +78,13 @@ if {$mode eq "shift"} {
     set_output_delay {*}$ring_outside -max 4000 [concat $ring_outputs $scan_ring_outputs]
     set_output_delay {*}$ring_outside -min 0 [concat $ring_outputs $scan_ring_outputs]
 
-    # scan_en enables the scan flops and clock gates of both clocks. The tester launches it with the shift data,
-    # so it is an input of each clock with the shift budget, and its trees settle within the rest of the period.
+    # scan_en enables the scan flops and clock gates of both clocks, which the shift mode times together (below).
+    # The tester launches it with the shift data, so it has the shift budget against core_clk, whose registers'
+    # mean arrival is the later of the two, and its trees settle within the rest of the period. A second budget
+    # against ring_clk would count from the ring registers' earlier mean and ask the core registers for hold
+    # that the tester's edge does not need (-210 ps at SS on run t17).
     set_input_delay {*}$core_outside -max 4000 [get_ports scan_en]
     set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-    set_input_delay {*}$ring_outside -max 4000 -add_delay [get_ports scan_en]
-    set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
 } else {
     # LLR input
     set_input_delay {*}$core_outside -max 450 $llr_inputs
