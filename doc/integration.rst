@@ -191,11 +191,14 @@ Ports (func mode)                                               Clock     Input 
 In the shift mode both clocks run at 10 ns. Every core port, ``core_rst_n`` included, has 0 to 4,000 ps of
 input or output delay against ``core_clk``, and every ring port, ``ring_rst_n`` included, and the ring scan
 chain's two ports have the same against ``ring_clk``. ``scan_en`` is not held in the shift mode. It enables
-the scan flops and clock gates of both clocks, so it has 0 to 4,000 ps of input delay against each clock,
-and its paths from the port to every scan flop and every clock gate's test enable are timed against the
-clock of the register they reach, with the data and scan paths both live, at every corner, hold included.
+the scan flops and clock gates of both clocks, which the shift mode times together, so it has 0 to 4,000 ps
+of input delay against ``core_clk``, whose registers' mean arrival is the later of the two, and its paths
+from the port to every scan flop and every clock gate's test enable are timed, with the data and scan paths
+both live, at every corner, hold included.
 Drive both clocks from one tester edge, and change ``scan_en`` 0 to 4 ns after it, the edge before the
-capture edge included.
+capture edge included. The budget counts from the mean clock arrival at the core's registers. On run t17 the
+slowest ``scan_en`` path leaves 732 ps of the period at SS (into the merge unit's ``mg_data`` copies), and the
+fastest keeps 34.4 ps of hold at FF.
 A capture at the functional clocks is not timed.
 
 Each partition's ports have 0 to 350 ps on each side against the spine's registers, in both modes

@@ -26,7 +26,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Scan enable
 # Case analysis holds scan_en at 0 in functional operation. The shift mode leaves it free and times it as an
-# input of both clocks (below). The flow leaves it free for hold repair, and bounds its trees at 5 ns from the
+# input (below). The flow leaves it free for hold repair, and bounds its trees at 5 ns from the
 # port (below), about 1 ns inside what the shift mode allows, so that repair builds them as trees.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]

@@ -6,11 +6,11 @@ circulants (36,288-bit codewords, rate 0.917), 48 rows per cycle per partition, 
 The block is a top level, `ldpc_decoder`, with a horizontal spine and six copies of one hardened partition,
 `ldpc_partition`, each holding 12 SRAMs (72 in all).
 
-![ldpc_decoder, run t16: metal layers M1 to M7 from its GDS, the spine between two rows of three partitions](runs/ldpc_decoder/route_t16.png)
+![ldpc_decoder, run t17: metal layers M1 to M7 from its GDS, the spine between two rows of three partitions](runs/ldpc_decoder/route_t17.png)
 
 ![ldpc_partition, run p20: metal layers M1 to M6 from its GDS, the SRAM columns along the south edge](runs/ldpc_partition/route_p20.png)
 
-The pictures are the top's GDS of run t16 (metal layers M1 to M7, routed without an ECO and merged with run
+The pictures are the top's GDS of run t17 (metal layers M1 to M7, routed without an ECO and merged with run
 p20's partition GDS, drawn by `scripts/gds_picture.py` as `make top-picture` does), with the spine between the
 two rows of partitions, and the partition's GDS of run p20 (M1 to M6, `make partition-picture`), with the 12 SRAMs along its south edge and its pins along its north edge. The partition's clock tree is
 pictured in runs/ldpc_partition/clock_tree.png, and the drop maps of the partition's sign-off runs 6 and 7
@@ -33,23 +33,38 @@ runs/ldpc_partition/signoff.rst). The specification's own clock budget for the p
 insertion, 50 ps of skew, SRAMs within 25 ps of their launch flops) is still missed (`make clock-insertion`,
 below).
 
-**The top `ldpc_decoder` is not signed off.** Run t16 lays out the mended RTL of commit `57a1f53`. Because
-the partition was being rebuilt at the same time, it was laid out on the partition's provisional abstract
-and pin view (from run p20's floorplan, with 400 ps of partition latency folded in) and judged with run p20's
-own views. It is routed in detail without a violation and closed without an ECO; the flow's final report
-reads setup -213.1 ps and hold -149.2 ps on the provisional view. The router kept the trunk on M6 and M7
-far better than in run t15 (68 trunk guides off the clock layers against 153), and the partition pins
-arrive 375.6 to 412.6 ps on the global routes (run t15: 438.9 to 510.8 ps). `signoff run --only` on it
-(build/signoff/t16-checks) passes equivalence (6 of 6), crossings (11 of 11, the ring reset and the shift
-mode's `scan_en` included), gate-level runs (24 of 24), size, structure, placement, grid, parasitics and
-corners, and fails macros and lvs: the provisional abstract's obstructions differ from the partition's final
-LEF in 12 places, and lvs finds one short from VDD to VSS through the insides of partitions 0 and 1.
-Its timing (build/signoff/t16-checks/timing) reads func setup -267.1 ps at SS, -58.5 ps at TT and
-+45.8 ps at FF, and hold -108.0 ps at SS, -134.9 ps at TT and -149.2 ps at FF. In the shift mode the new
-1 ns bound on `scan_en` is missed by up to 3.99 ns at SS, because the flow never timed that tree (it is
-false-pathed for setup in the flow's mode) and repair built it as chains of buffers: it reaches the
-partitions' pins after 2.0 ns and the ring's scan flops after 4.8 ns. The slack, clocks and electrical
-checks and the drc had not given their verdicts when these figures were taken.
+**The top `ldpc_decoder` is not signed off.** Run t17 lays out the mended RTL of commit `57a1f53` on run
+p20's own views with `make top-route` and `make top-gds` (commit `b0f6661`, no ECO round). It routes in
+detail without a violation (84.5 minutes on 8 threads, 13.8 GB). Its full sign-off run (build/signoff/ldpc_decoder,
+commit `a1bbd79`) passes bench (16 of 16), coverage, mutants, rtl, equivalence (6 of 6), gate-level runs (24
+of 24), crossings (10 of 10), sdc (23 of 23), constrained (19 of 19), exceptions, size, structure, design,
+placement, grid, power, parasitics and corners. macros and lvs pass every item and fail only on their pending
+rows, which run t17 no longer needs (the short through the partitions came from run t16's provisional
+abstract). drc likewise passes its items on run t17's route (the deck on 941 of the die's 4,704 windows, the
+rules that stock blocks break too not judged) and fails only on its old pending row. Still open:
+
+- slack: func setup -203.2 ps at SS (1,238 of 37,730 endpoints, from a merge pair's `merged_valid` into a
+  clone of the centre gate's enable), +73.1 ps at TT and +140.5 ps at FF; `scan_out[55]` misses its output
+  budget by 84.4 ps at SS; func hold -66.1 ps at SS, -72.6 ps at TT and -88.3 ps at FF, on scan steps
+  between top registers that the tree clocks apart. The shift mode's setup is met at every corner (worst
+  +732 ps at SS, `scan_en` into the merge unit's `mg_data` copies). Its hold missed by up to 210.3 ps at SS
+  on `scan_en`, from a second port budget against `ring_clk` that asked the core registers for needless
+  hold; the shift mode now budgets `scan_en` against `core_clk` alone (commit `5d5e05e`), and `signoff run
+  --only slack,sdc,constrained,exceptions,clocks` on that commit (build/signoff/t17-timing) meets its hold at
+  every corner (worst +34.4 ps at FF) with the same setup. The crossings, now timed in the shift mode, miss
+  hold by 119.5 ps at SS, 152.9 ps at TT and 174.7 ps at FF (the ring's held command words
+  into the executor): the ring clock's registers are clocked 481 to 618 ps after the pin at SS against the
+  core's 713 ps target, and the tree stage's hold repair left them short.
+- electrical: 2,084 pins over the slew limit at SS (worst 0.68 ns), 273 at TT and 232 at FF, and one
+  cell output over its capacitance limit (25.3 fF against 23.04 fF); no ECO round has buffered them.
+- clocks: 2 to 3 of 2,759 port registers more than 50 ps from their mean (worst `u_unload.busy`, +94.0 ps
+  at SS; run t15: 2,201), and 5 register clock pins over 60 ps of slew at TT (worst 69.2 ps).
+- ir: 2.11% (VDD) and 2.16% (VSS) at partition 2's one lumped node, the check's known fault (tool);
+  `make ir-spread` stands in for it.
+- routing: the check had not ended when these figures were taken (90 minutes in, on tiles whose pieces hold
+  markers of the router's own checker), so the run's verdict is not known.
+- Flat timing (`make flat-timing`, build/sta_t17) agrees: func setup -206.4 ps at SS, func hold -94.2 ps at
+  SS and -88.3 ps at FF, shift setup met, shift hold -119.5 ps at SS and -174.7 ps at FF on the crossings.
 
 Recent changes and what they gave:
 
@@ -65,10 +80,16 @@ Recent changes and what they gave:
   bench passes 16 of 16 items, coverage 3 of 3 and mutants 29 of 30 and 18 of 20 on commit `57a1f53`
   (`signoff run --only lock,design,bench,coverage,mutants`), and four-state passes.
 - **Constraints.** `ring_rst_n` is an asynchronous input like `core_rst_n` (bounded by 1 ns without clock
-  latency, no hold check) and is named in a reset crossing; the shift modes time `scan_en` instead of holding
-  it at 1 (an ordinary input at the partition, a 1 ns bound from its port at the top, where it is listed as a
-  static crossing). The integration guide gives its settling time. `make ci` runs the two directed handshake
-  tests, and `make signoff` the ring test as well.
+  latency, no hold check) and is named in a reset crossing. The shift modes time `scan_en` instead of holding
+  it at 1: an ordinary input at the partition, and at the top an input with the shift budget of 0 to 4 ns
+  against `core_clk`, whose registers' mean arrival is the later of the two clocks'. A 1 ns bound from its port (run t16) could not be met through the partition's own 3 ns tree.
+  Since the tester drives both shift clocks from one edge, the top's shift mode times `core_clk` and
+  `ring_clk` together (the sign-off configuration declares them related; the func mode keeps its crossing
+  bounds), and the flow repairs the crossings' hold at that edge and bounds the `scan_en` trees at 5 ns. The
+  integration guide gives the settling rule. `make ci` runs the two directed handshake tests, and `make
+  signoff` the ring test as well.
+- **No top ECO for now.** `ECO_ROUNDS = 0` makes the fill stage read the detailed route, so `make top-gds`
+  itself gives run t17's layout; run t15's first ECO round had not converged.
 - **Partition rebuilt.** Run p20 rebuilt the partition from the committed flow on a machine without earlier
   builds, and repeats runs p13 to p19 to the picosecond at the same thread counts, so the rename script that
   made run p19r (`scripts/eco_port_rename.tcl`, run at commit `2b3d35b`) is no longer needed by the build.
@@ -98,9 +119,10 @@ Recent changes and what they gave:
   24 GB). Sign-off run 11 on round 5 could not read the netlist, since the fourth round had named its port
   buffers with a leading digit; the stage now names them with a letter first, and run p19r is run p19 with
   its names changed by `scripts/eco_port_rename.tcl` (not rebuilt; a rebuild names them at the ECO stage).
-- **Top ECO.** The top now runs ECO rounds like the partition (`ECO_ROUNDS = 2` set, one round tried), with
-  SLVT allowed, its split buffers kept outside the partitions and setup repair keeping buffers, since
-  removing one stopped on GRT-0703 while the stage's new nets had no global route yet.
+- **Top ECO.** The top's ECO stage runs rounds like the partition's, with SLVT allowed, its split buffers
+  kept outside the partitions and setup repair keeping buffers, since removing one stopped on GRT-0703 while
+  the stage's new nets had no global route yet. One round was tried (run t15); it is off now
+  (`ECO_ROUNDS = 0`).
 
 Earlier changes, each in its run record and in doc/design_review.rst:
 
@@ -171,65 +193,63 @@ Earlier changes, each in its run record and in doc/design_review.rst:
 - **Hand-off.** `make handoff` collects the final views of both levels with a manifest, and
   doc/integration.rst is the integration guide.
 
-Figures name their run in runs/ (see runs/runs.rst). This session's figures come from commit `57a1f53`
-(RTL and bench) and from runs p20 and t16: run p20 is `make partition-gds partition-views` at commit
-`87e2eca` (build/ldpc_partition), judged by sign-off run 13 (build/signoff/ldpc_partition); run t16 is `make
-top-route` and then `top-final` and `top-gds` with the ECO output taken from the route, at commit `87e2eca`
-with the RTL of commit `57a1f53` and `MACRO_LEFS`, `MACRO_LIBS` and `MACRO_FAST_LIBS` set to the partition's
-provisional view on make's command line (build/t16), judged by `signoff run --only` in
-build/signoff/t16-checks and build/signoff/t16-drc. The earlier partition figures come from sign-off run 12 on
-run p19r (flow of commit `abd2345` through run p13's detailed route, built in build folders p10 and p13; ECO
-rounds 1 and 2 with the stage of commit `36db05c`, round 3 with that of commit `d105833`, round 4 with that
-of commit `11bef2f` and round 5 with that of commit `2b3d35b`, in build folders p15 to p19; the port buffer
-names of rounds 4 and 5 changed by `scripts/eco_port_rename.tcl` in build folder p19r, which was filled,
-extracted and streamed by the flow of commit `2b3d35b`), its clock insertion figures from `make
-clock-insertion` on run p19r (build/sta_p19r). The top's current figures come from run t15 (flow of commit
-`dc10c25` from synthesis through detailed routing in build folder t15, then fill, final and GDS on that
-route without an ECO in build folder t15n, with the partition views and GDS of run p19r), read by `signoff
-run --only` in build/signoff/t15n-checks and by `make flat-timing` in build/sta_t15n; run t13's figures
-(build t13n) are in its record; the top's clock figures of run t10 come from build/signoff/t10m-timing;
-the top's G1, scan and drop figures from run t9 (flow of commit `fcfc18b`); its older figures from its run 3
-(flows of commits `259629e` and `92648f1`).
+Figures name their run in runs/ (see runs/runs.rst). The partition's figures come from run p20 (`make
+partition-gds partition-views` at commit `87e2eca`, build/ldpc_partition), judged by sign-off run 15 at
+commit `fb82b14` (build/signoff/ldpc_partition), and its clock insertion figures from `make clock-insertion
+LEVEL=partition` on run p20 (build/sta/reports), which equal those of run p19r. The top's figures come from
+run t17 (`make top-route` and then `make top-gds` at commit `b0f6661`, build folder t17 linked as
+build/ldpc_decoder; its synthesis is the one that run t16's folder held, made with the same RTL on run p20's
+views, whose stamp matched), judged by the full sign-off run at commit `a1bbd79` (build/signoff/ldpc_decoder),
+by `signoff run --only slack,sdc,constrained,exceptions,clocks` at commit `5d5e05e` (build/signoff/t17-timing)
+and by `make flat-timing` (build/sta_t17). Run t17 ran at `THREADS=8`; the flow repeats a run exactly only at
+the same thread count. The SDC's shift-mode branch and comments changed after the run (commit `5d5e05e` and
+later), which the flow's own mode does not read, but the stages' stamps hash the whole file, so `make top-gds
+THREADS=8` at the current commit lays run t17 out again from its floorplan. The RTL figures come from commit `57a1f53` and from those full
+runs. Older figures keep their runs: run t16 (build t16) and t15 (builds t15 and t15n) in
+runs/ldpc_decoder/closure.rst; the top's clock insertion of run t10 (build/signoff/t10m-timing); the top's
+G1, scan and drop figures from run t9 (flow of commit `fcfc18b`); the partition's earlier sign-off run 12 on
+run p19r, whose ECO rounds ran with the stages of commits `36db05c`, `d105833`, `11bef2f` and `2b3d35b` and
+whose port buffer names `scripts/eco_port_rename.tcl` changed at commit `2b3d35b` (no longer needed by the
+build).
 
 | Target (requirements) | Measured | Run | State |
 |---|---|---|---|
 | iteration at most 420 cycles | 420 cycles (workload, 30 iterations, early termination off) | partition sign-off runs 6 and 7 and top run 3, run `test=workload` | met |
-| decisions bit-exact with the reference model | 16 of 16 bench items pass at the top (the reset-status sweep and the speculation cases included), 7 of 7 items at the partition | top `--only bench` on commit `57a1f53`; partition sign-off run 13 | met |
+| decisions bit-exact with the reference model | 16 of 16 bench items pass at the top (the reset-status sweep and the speculation cases included), 7 of 7 items at the partition | top full sign-off run on run t17; partition sign-off run 15 | met |
 | coverage at least 90% of lines and branches | top 3 of 3 items; partition 3 of 3 items (99.1% and 99.0% by the design's own bench) | same | met |
-| mutants at their bars | top 29 of 30 and 18 of 20; partition passes with its own testbench as an extra bench (76.7% by the design's bench alone, which is all a release counts) | top `--only mutants` on commit `57a1f53`; partition run 12 | met outside a release |
-| gate-level runs from random starts | partition 8 of 8; top 24 of 24 on run t16's netlists (equivalence 6 of 6, crossings 11 of 11) | partition run 12; top `--only` on build t16 (build/signoff/t16-checks) | met |
-| setup and hold in both modes at SS, TT and FF | partition (run p19r, five ECO rounds) setup +6.4 ps at SS, hold +25.1 ps at SS and +16.3 ps at TT, met at every corner; top (run t15 without an ECO, with run p19r's views) setup -313.0 ps at SS, met at TT and FF; hold -115.6 ps at SS, -131.8 ps at TT, -138.6 ps at FF | partition run 12; top `--only` in build/signoff/t15n-checks | met at the partition; open at the top |
-| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition (run p19r): sign-off's clocks check passes (port registers within 48.2 ps of their mean at SS, clock pins at most 52.5 ps of slew at TT); every sink 245.0 to 374.5 ps from its pin at SS (skew 129.5 ps) and 167.7 to 279.4 ps at FF (111.7 ps), SRAM lead up to 71.5 ps, against the specification's 290 ps, 50 ps and 25 ps (`make clock-insertion` on run p19r, build/sta_p19r); top: port registers up to 80.7 ps from their mean at SS and 98 clock pins over 60 ps at TT (run t15 without an ECO, build/signoff/t15n-checks), every sink 659.3 to 1040.7 ps from the block pin at SS (`make clock-insertion LEVEL=top`, run t10 with route 8); trunk to the partition pins 438.9 to 511.7 ps at SS on run t15's global routes (311.6 to 314.3 ps on the tree stage's estimate), against 265 ps | partition run 12 and build/sta_p19r; top runs t15 and t10 | open |
+| mutants at their bars | top 29 of 30 and 18 of 20; partition passes with its own testbench as an extra bench (76.7% by the design's bench alone, which is all a release counts) | top full sign-off run on run t17; partition run 15 | met outside a release |
+| gate-level runs from random starts | partition 8 of 8; top 24 of 24 on run t17's netlists (equivalence 6 of 6, crossings 10 of 10) | partition run 15; top full sign-off run on run t17 | met |
+| setup and hold in both modes at SS, TT and FF | partition (run p20, five ECO rounds) setup +6.4 ps at SS, hold +9.6 ps, met at every corner; top (run t17, no ECO, run p20's views): func setup -203.2 ps at SS, +73.1 ps at TT, +140.5 ps at FF; func hold -66.1 ps at SS, -72.6 ps at TT, -88.3 ps at FF; shift setup met (+732 ps at SS); shift hold up to -210.3 ps at SS on `scan_en` and -174.7 ps at FF on the ring-to-core crossings (at commit `5d5e05e`, with `scan_en` budgeted against `core_clk` alone: `scan_en` met, the crossings -119.5 ps at SS, -152.9 ps at TT and -174.7 ps at FF) | partition run 15; top full sign-off run and build/signoff/t17-timing | met at the partition; open at the top |
+| clock insertion at most 595 ps, skew within 100 ps (partition 290 ps, 50 ps) | partition (run p20): sign-off's clocks check passes (port registers within 48.2 ps of their mean at SS, clock pins at most 52.5 ps of slew at TT); every sink 245.0 to 374.5 ps from its pin at SS (skew 129.5 ps) and 167.7 to 279.4 ps at FF (111.7 ps), SRAM lead up to 71.5 ps, against the specification's 290 ps, 50 ps and 25 ps (`make clock-insertion LEVEL=partition`); top (run t17): 2 to 3 of 2,759 port registers over 50 ps from their mean (worst 94.0 ps at SS) and 5 clock pins over 60 ps at TT (worst 69.2 ps); partition pins at 408.0 to 449.6 ps on the global routes against 265 ps for the trunk; every sink 659.3 to 1040.7 ps from the block pin at SS on run t10 (`make clock-insertion LEVEL=top`) | partition run 15 and `make clock-insertion` on run p20; top runs t17 and t10 | open |
 | SLVT at most 32% of instances | 1.42% of the chip's instances | `make slvt-share` after the top's old ECO | met |
-| LLR input 450 ps, decision output 550 ps, ring 8 ns | constrained; on run t15 (no ECO) `scan_out[55]` misses its output budget by 36.1 ps at SS (run t13: 267.7 ps) | top `--only slack` in build/signoff/t15n-checks | open |
-| static IR at most 3% at 1.25 x virus load (2.4% combined at the virus load; 1.8% top, 0.6% partition) | partition 0.476% (VDD) and 0.498% (VSS) on run p19r (sign-off run 12; 0.48% and 0.50% on run p13); top 1.18% and 1.66% on run t9's routed grid by `make ir-spread`; sums 1.67% and 2.16%, and 2.09% and 2.70% at 1.25 times the load | partition run 12; top run t9, runs/ir.rst | met by the own check; sign-off's top figure open (tool) |
+| LLR input 450 ps, decision output 550 ps, ring 8 ns | constrained; on run t17 (no ECO) `scan_out[55]` misses its output budget by 84.4 ps at SS | top full sign-off run on run t17 | open |
+| static IR at most 3% at 1.25 x virus load (2.4% combined at the virus load; 1.8% top, 0.6% partition) | partition 0.476% (VDD) and 0.498% (VSS) on run p20 (sign-off run 15); top 1.18% and 1.66% on run t9's routed grid by `make ir-spread`; sums 1.67% and 2.16%, and 2.09% and 2.70% at 1.25 times the load; sign-off's own top figure on run t17 reads 2.11% and 2.16% at partition 2's lumped node | partition run 15; top run t9, runs/ir.rst; top full sign-off run on run t17 | met by the own check; sign-off's top figure open (tool) |
 | partition utilization 52% at RTL freeze | 52.15% counting macros at the floorplan; outline 268.272 x 222.480 um | partition floorplan, `make slvt-share` | met |
 | die 1.5:1, channels at most 10 um | 834.624 x 556.470 um (1.4998) on the partition's outline | top run t9 | met |
 | memory BIST on all 72 SRAMs in the final netlist | 72 of 72 SRAMs tested and each one's fault seen on the ring, on the top's old ECO netlist and the partition's netlist of run 5 | `make gate-bist` after the top's old ECO | met on those netlists |
 | scan shift through every chain | 9 top chains (partitions as pin stubs), 1,815 cycles, no mismatch | `make scan-sim-top` on run t9 | met on that netlist |
 | partition size (limits: 134,000 cells) | 117,751 placed cells, 100,445 logic cells by the size check, 106,569 at synthesis | partition run 8 | met |
-| top size (limits: 98,000 cells) | 2 of 2 items pass on run t9 | top run t9 `--only size` | met |
+| top size (limits: 98,000 cells) | 2 of 2 items pass on run t17 | top full sign-off run on run t17 | met |
 
 Open items, each also in signoff/pending:
 
 - The partition's clock budget of the specification: every sink 245.0 to 374.5 ps from the pin at SS (skew
   129.5 ps) against 290 ps and 50 ps, SRAMs up to 71.5 ps ahead of their launch flops against 25 ps. The
   tree is route 8's, which the ECO holds; sign-off's own clocks check passes.
-- The top is routed in detail but not repaired. On run t16 (no ECO) sign-off's timing reads func setup
-  -267.1 ps at SS and hold -149.2 ps at FF, and the shift mode misses the 1 ns bound on `scan_en` by up to
-  3.99 ns, since the flow never timed that tree. The trunk now keeps mostly to M6 and M7 (68 guides off them,
-  run t15: 153; review L23), and the partition pins arrive 375.6 to 412.6 ps on the global routes. The ECO
-  rounds must still be made to converge: run t15's first round cleared 35,111 nets and its detailed route
-  did not converge.
-- Run t16, the top of the mended RTL, was laid out on the partition's provisional abstract, so its layout
-  fails macros (12 obstruction differences from the final LEF) and lvs (one short from VDD to VSS through
-  partitions 0 and 1). The next top run must be made on run p20's own views, which now exist, by `make
-  top-gds` without overrides.
+- The top is routed in detail but not repaired (run t17, no ECO round): func setup -203.2 ps at SS, hold
+  down to -88.3 ps at FF, and in the shift mode the crossings' hold down to -174.7 ps at FF, because the ring
+  clock's registers are clocked about 100 to 230 ps before the core's target; 2,084 pins over the slew limit
+  at SS. The next run should balance the ring clock's tree to the core's latency, and the ECO rounds must be
+  made to converge (run t15's first round cleared 35,111 nets and its detailed route did not converge).
+- The `scan_en` trees meet the shift mode's setup (+732 ps at SS on run t17), but the flow's own 5 ns bound
+  is missed by 363.7 ps: the paths to the merge unit's `mg_data` copies pass 38 cells.
 - The hand-off views and the release run are not made: the top has no final database that passes.
-- The top's trunk reaches the partition pins about 100 ps after the 265 ps budget, and every sink of the
-  block lies 659.3 to 1040.7 ps from its clock pin at SS on run t10 with route 8 (spread 381.4 ps).
+- The top's trunk reaches the partition pins 143 to 185 ps after the 265 ps budget on run t17's global
+  routes (408.0 to 449.6 ps), and every sink of the block lies 659.3 to 1040.7 ps from its clock pin at SS on
+  run t10 with route 8 (spread 381.4 ps).
 - The top's IR figure from the sign-off ir check is a tool fault (it feeds each partition's current into
-  one node), tried again with signoff 1.6d; `make ir-spread` stands in for it.
+  one node), tried again with signoff 1.6d on run t17 (2.11% and 2.16% at partition 2's node); `make
+  ir-spread` stands in for it.
 - The partition's mutants bar is met only with its own testbench as an extra bench. The top-level testbench
   alone catches 23 of 30 (bar 26) and 15 of 20 (bar 14). Its seven survivors change nothing at the top's
   ports that the specification defines, and the new reset checks in a decode and in a BIST catch none of
@@ -252,8 +272,8 @@ Verilog, KLayout, Python 3 with NumPy, and pytest (installed by `.ci/run`).
 | `make ci` | the test command (what `.ci/run` calls, about 30 minutes on 8 threads): model tests, the two directed handshake tests (`make handshake-tests`), `signoff run --only lock,design,bench,coverage` at both levels with mutants at the top, the partition flow through global placement, `signoff run --early` at both levels, and the floorplan and scan checks |
 | `make partition-place` | synthesis, scan, floorplan, power grid and placement of `ldpc_partition` |
 | `make partition-gds partition-views` | clock tree, two repair rounds on global routes, routing, ECO, fill, extraction, GDS and the hand-off views (LEF, Liberty per corner) of `ldpc_partition`; detailed routing peaked at 23.5 GB (run p13) |
-| `make top-place` | synthesis, floorplan and placement of `ldpc_decoder`, on the partition's provisional view |
-| `make top-gds` | clock tree, routing, ECO, fill, extraction and GDS of `ldpc_decoder` on the partition's views; its detailed routing runs twice, about an hour each on 8 threads (run t15: 65.8 minutes, 14.8 GB) |
+| `make top-place` | synthesis, floorplan and placement of `ldpc_decoder`, on the partition's views (a provisional abstract and pin view until the partition's views exist) |
+| `make top-gds` | clock tree, routing, fill, extraction and GDS of `ldpc_decoder` on the partition's views, with no ECO round (`ECO_ROUNDS = 0`); detailed routing took 84.5 minutes on 8 threads at 13.8 GB (run t17), and the whole run about 3 hours 20 minutes from floorplan |
 | `make signoff` | the directed handshake and ring tests, every level to its last stage, `signoff run` at both levels and the project's own checks; it fails while any of them fails |
 | `make scan-sim-partition`, `make scan-sim-top` | scan shift through every chain of a netlist (doc/verification.rst, "Own checks") |
 | `make gate-bist` | memory BIST through the bench on the top's and the partition's final netlists in Verilator, fault-free and with faulty SRAM models (about 15 minutes, 9 GB) |
