@@ -7,19 +7,19 @@ ldpc_decoder,bench_iteration_cycles,420
 ldpc_decoder,bench_load_cycles,756
 ldpc_decoder,bench_virus_end_ns,46099.5
 ldpc_decoder,bench_virus_start_ns,6513.5
-ldpc_decoder,cell_area_um2,15546
+ldpc_decoder,cell_area_um2,15392.8
 ldpc_decoder,core_area_um2,450217
 ldpc_decoder,die_area_um2,464443
-ldpc_decoder,excepted_endpoints,1698
+ldpc_decoder,excepted_endpoints,904
 ldpc_decoder,exceptions,8
-ldpc_decoder,hold_slack_ns,-0.058092
+ldpc_decoder,hold_slack_ns,-0.174739
 ldpc_decoder,max_delays_ns,1
 ldpc_decoder,period_ns,1
-ldpc_decoder,power_mw,759.542
-ldpc_decoder,setup_slack_ns,-0.311771
-ldpc_decoder,synth_cells,77998
-ldpc_decoder,timed_endpoints,66032
-ldpc_decoder,wire_length_um,2.4148e+06
+ldpc_decoder,power_mw,763.732
+ldpc_decoder,setup_slack_ns,-0.203198
+ldpc_decoder,synth_cells,82195
+ldpc_decoder,timed_endpoints,91344
+ldpc_decoder,wire_length_um,3.11614e+06
 ldpc_partition,bench_cycles,46715
 ldpc_partition,bench_decode_cycles,12676
 ldpc_partition,bench_iteration_cycles,420

@@ -38,10 +38,12 @@ p20's own views with `make top-route` and `make top-gds` (commit `b0f6661`, no E
 detail without a violation (84.5 minutes on 8 threads, 13.8 GB). Its full sign-off run (build/signoff/ldpc_decoder,
 commit `a1bbd79`) passes bench (16 of 16), coverage, mutants, rtl, equivalence (6 of 6), gate-level runs (24
 of 24), crossings (10 of 10), sdc (23 of 23), constrained (19 of 19), exceptions, size, structure, design,
-placement, grid, power, parasitics and corners. macros and lvs pass every item and fail only on their pending
+placement, grid, power, parasitics, corners, routing (6 of 6), levels and goals. macros and lvs pass every item and fail only on their pending
 rows, which run t17 no longer needs (the short through the partitions came from run t16's provisional
 abstract). drc likewise passes its items on run t17's route (the deck on 941 of the die's 4,704 windows, the
-rules that stock blocks break too not judged) and fails only on its old pending row. Still open:
+rules that stock blocks break too not judged) and fails only on its old pending row. The run ends SIGNOFF
+FAIL: 22 passed; failed macros, drc, lvs (their rows) and record; open ir, slack, clocks and electrical.
+Still open:
 
 - slack: func setup -203.2 ps at SS (1,238 of 37,730 endpoints, from a merge pair's `merged_valid` into a
   clone of the centre gate's enable), +73.1 ps at TT and +140.5 ps at FF; `scan_out[55]` misses its output
@@ -56,13 +58,14 @@ rules that stock blocks break too not judged) and fails only on its old pending 
   into the executor): the ring clock's registers are clocked 481 to 618 ps after the pin at SS against the
   core's 713 ps target, and the tree stage's hold repair left them short.
 - electrical: 2,084 pins over the slew limit at SS (worst 0.68 ns), 273 at TT and 232 at FF, and one
-  cell output over its capacitance limit (25.3 fF against 23.04 fF); no ECO round has buffered them.
+  cell output over its capacitance limit (25.3 fF against 23.04 fF); 32 ports meet logic without a buffer
+  (`scan_in[16]` and others; run t15: 81); no ECO round has buffered them.
 - clocks: 2 to 3 of 2,759 port registers more than 50 ps from their mean (worst `u_unload.busy`, +94.0 ps
   at SS; run t15: 2,201), and 5 register clock pins over 60 ps of slew at TT (worst 69.2 ps).
 - ir: 2.11% (VDD) and 2.16% (VSS) at partition 2's one lumped node, the check's known fault (tool);
   `make ir-spread` stands in for it.
-- routing: the check had not ended when these figures were taken (90 minutes in, on tiles whose pieces hold
-  markers of the router's own checker), so the run's verdict is not known.
+- record: the figures moved from the old top run that the record held; runs/signoff.csv now holds run
+  t17's.
 - Flat timing (`make flat-timing`, build/sta_t17) agrees: func setup -206.4 ps at SS, func hold -94.2 ps at
   SS and -88.3 ps at FF, shift setup met, shift hold -119.5 ps at SS and -174.7 ps at FF on the crossings.
 
